@@ -1,0 +1,74 @@
+Implementation plan of Dziggetai-LUTX
+====================================
+
+Dziggetai-LUTX is the table-lookup vector expansion pipe of a matrix unit shared by two cores. It expands packed 2-bit and 4-bit indices into 8-, 16- or 32-bit elements through two 512-bit lookup tables, one for each core, at a streaming vector length of 1,024 bits. It is built in ASAP7 at 1.35 GHz as a top level, ``lutx_top``, with four instances of one hardened partition, ``lutx_slice``, named ``u_slice_0`` to ``u_slice_3`` from west to east. Each slice computes one quarter of the vector width for all four result vectors. The top holds the port registers, the operand queue, the index-unpacking crossbar, the table-write broadcast, the top's control-ring node, the result shadow and the result port register.
+
+The behaviour at the ports is specified in the Interface of lutx_top. This document gives the structure that implements it.
+
+Sizing
+------
+
+The sizing parameter is ``LANES``, the 32-bit lookup lanes in each slice, which are grouped by eight. This revision is built and verified at ``LANES`` = 32, with one lane group for each result vector, so a four-vector lookup returns in one beat. Throughput is ``LANES`` x 128 = 4,096 result bits per cycle.
+
+Pipeline
+--------
+
+==== ====== ====================================================== ===========================================
+Stage Level  Register                                               Work in the cycle that ends at it
+==== ====== ====================================================== ===========================================
+T0   top    operand port register, operation port register         port capture
+T1   top    issue register (operand and decoded operation)         pairing, decode, queue bypass, credit check
+T2   top    four 256-bit index registers, 512-bit table-write reg. unpacking crossbar
+S1   slice  slice input register                                   wire from the top's centre to each slice
+S2   slice  lane result register, table copies                     entry select in every lane, table write
+S3   slice  slice output register                                  overflow-queue bypass or queue read
+T3   top    result port register                                   wire from each slice to the north edge
+==== ====== ====================================================== ===========================================
+
+The grant ``rf_res_ready`` passes G1 (the top's port register), G2 (each slice's input register, and a copy in the top) and G3 (beside S3, and a copy in the top). G2 starts a read of the overflow queue, which the macro captures at the edge that loads G3. G3 selects for S3 either the lane result, the queue's output, or nothing. The top runs the same queue control as the slices (``lutx_ovq_ctl``) on the same inputs, so it knows in every cycle whether a beat enters S3, without a signal back from the slices.
+
+Slice interface
+---------------
+
+All slice ports are on the slice's north edge. Every input except the clocks is registered at the slice's edge, and every output comes from a register.
+
+=========== ===== ====== ==================================================================
+Port        Dir   Width  Meaning
+=========== ===== ====== ==================================================================
+clk         in    1      pipe clock
+rst_n       in    1      synchronous reset from the top's synchronizer; the slice registers it once
+ring_clk    in    1      ring clock
+ring_rst_n  in    1      synchronous ring reset from the top's synchronizer, used directly
+ix_valid    in    1      a lookup is at T2
+ix_ctl      in    4      bit 3 table, bit 2 wide (4-bit indices), bits 1:0 esize
+ix_data     in    256    the slice's index fields, laid out by lane
+tw_valid    in    1      a table write is at T2
+tw_table    in    1      the table written
+tw_data     in    512    the table contents
+rs_grant    in    1      G1
+rs_valid    out   1      S3 holds a new beat
+rs_data     out   1024   S3, vector ``v`` of the slice's quarter in bits ``256*v + 255 : 256*v``
+ring_in     in    8      ring byte from the west
+ring_out    out   8      ring byte to the east
+scan_en     in    1      scan shift enable
+test_mode   in    1      test mode
+scan_in     in    17     chains 15:0 on ``clk``, 16 on ``ring_clk``
+scan_out    out   17     chain outputs
+=========== ===== ====== ==================================================================
+
+Because the slice registers ``rst_n`` once, it enters and leaves reset one cycle after the top. This is hidden at the ports: the top issues nothing to a slice until three cycles after it leaves reset itself.
+
+Index layout
+~~~~~~~~~~~~
+
+Lane ``l`` (0 to 31) of a slice belongs to group ``l / 8``, which computes the slice's quarter of vector ``l / 8``. Its 8-bit field is ``ix_data[8*l + 7 : 8*l]``. The lane holds ``32/E`` element slots, and slot ``p`` is element ``s*N/4 + (l mod 8)*(32/E) + p`` of the vector, in bits ``E*p + E-1 : E*p`` of the lane.
+
+- Except for LUTI4 with 8-bit elements, slot ``p`` takes its index from bits ``I*p + I-1 : I*p`` of the lane's own field, and the unused bits of the field are zero.
+- For LUTI4 with 8-bit elements only lanes 0 to 15 are used. Slots 0 and 1 of lane ``l`` take bits 3:0 and 7:4 of the lane's own field, and slots 2 and 3 bits 3:0 and 7:4 of the field of lane ``l + 16``.
+
+The crossbar at the top fills this layout from the operand, as the interface document's formula gives, so that a slice needs no knowledge of segments or of its own position.
+
+Control ring
+------------
+
+Each node is ``lutx_ring_node``, one ``ring_clk`` stage that parses packets, passes bytes on and gives its register block an address, a capture strobe at the address byte, a write strobe and data at the second data byte, and a framing-error strobe. Configuration crosses into ``clk`` through ``lutx_cfg_cdc``, which holds the ring register and a toggle; the ``clk`` side synchronizes the toggle and loads its copy while the ring register is stable. Its ``clk`` side is reset by the ring reset carried into ``clk``, never by ``rst_n``. Counters cross into the ring domain through ``lutx_count_cdc``, a free-running request and acknowledge loop whose ``clk`` side holds a snapshot stable between requests.
