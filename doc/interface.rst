@@ -166,7 +166,7 @@ Addr   Register         Access Reset   Meaning
 0x03   framing_errors   ro     0       framing errors seen by this node
 ====== ================ ====== ======= =================================================
 
-Unused bits read as zero. Every counter has 16 bits and stops at 0xFFFF. The counters illegal_ops, opq_full_cycles and disabled_hits count in the ``clk`` domain and are reset by ``rst_n``. A read returns a copy in the ring domain that is refreshed continuously. The value returned is one that the counter held no more than six ``ring_clk`` cycles before the node received the address byte. The two bytes always come from one value. framing_errors counts in the ring domain and is reset by ``ring_rst_n``.
+Unused bits read as zero. Every counter has 16 bits and stops at 0xFFFF. The counters illegal_ops, opq_full_cycles and disabled_hits count in the ``clk`` domain and are reset by ``rst_n``. A read returns a copy in the ring domain that is refreshed continuously. The value returned is one that the counter held no more than six ``ring_clk`` cycles before the node received the address byte, with ``clk`` at least four times as fast as ``ring_clk`` as in functional operation. The two bytes always come from one value. framing_errors counts in the ring domain and is reset by ``ring_rst_n``.
 
 A write to opq_threshold, ovq_issue_limit or a lane mask takes effect in the ``clk`` domain within four ``clk`` cycles after the node receives the second data byte. The status bit follows the ``clk`` domain's reset within three ``ring_clk`` cycles.
 
