@@ -1,0 +1,91 @@
+{
+  "top": "lutx_slice",
+  "files": [
+    "rtl/lutx_sync.sv",
+    "rtl/lutx_reset_sync.sv",
+    "rtl/lutx_clock_gate.sv",
+    "rtl/lutx_ring_node.sv",
+    "rtl/lutx_cfg_cdc.sv",
+    "rtl/lutx_count_cdc.sv",
+    "rtl/lutx_slice_ring.sv",
+    "rtl/lutx_ovq_ctl.sv",
+    "rtl/lutx_ovq_ram.sv",
+    "rtl/lutx_slice_gated_register.sv",
+    "rtl/lutx_lane.sv",
+    "rtl/lutx_lane_group.sv",
+    "rtl/lutx_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "spec": "doc/interface.rst",
+  "model": "model/lutx_model.py",
+  "platform": "asap7",
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "bench": {
+    "top": "lutx_tb",
+    "files": [
+      "rtl/lutx_opq_ram.sv",
+      "rtl/lutx_top_gated_register.sv",
+      "rtl/lutx_top_ring.sv",
+      "rtl/lutx_op_fifo.sv",
+      "rtl/lutx_opq.sv",
+      "rtl/lutx_top_decode.sv",
+      "rtl/lutx_issue.sv",
+      "rtl/lutx_unpack.sv",
+      "rtl/lutx_top_tag_fifo.sv",
+      "rtl/lutx_result.sv",
+      "rtl/lutx_top.sv",
+      "tb/lutx_tb_pkg.sv",
+      "tb/lutx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lutx_slice.func.sdc",
+      "constraints/lutx_slice.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  }
+}

@@ -1,0 +1,22 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2, straps on M5 and M6. The M6 straps are the supply pins, and the top joins
+# them from M7, where its add_pdn_connect needs a -cut_pitch because pdngen's default V6 arrays
+# break the deck's via spacing.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# the macros' supply pins run on M4 and meet the M5 straps that cross them
+define_pdn_grid -name queue -macro -cells $queue_master -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid queue -layers {M4 M5}
+
+pdngen
