@@ -85,7 +85,7 @@ With operand ``D``, segment ``g`` and table ``T``, element ``e`` of vector ``v``
 Result port
 -----------
 
-Beats leave in the order of their lookups, one beat per lookup. The port uses a ready latency of five cycles. If ``rf_res_ready`` is sampled high at edge n, a beat may be driven in the cycle after edge n+5 (and is sampled by the register file at edge n+6). No beat is driven in a cycle whose grant was low. A granted cycle may carry no beat. The register file takes every beat that is driven.
+Beats leave in the order of their lookups, one beat per lookup. The port uses a ready latency of five cycles. If ``rf_res_ready`` is high in the cycle that ends at edge n, a beat may be driven in the cycle after edge n+4, which is the fifth cycle after the grant's, and the register file samples it at edge n+5. No beat is driven in a cycle whose grant was low. A granted cycle may carry no beat. The register file takes every beat that is driven.
 
 While ``rf_res_valid`` is low, ``rf_res_vmask``, ``rf_res_tag`` and ``rf_res_data`` keep the values of the last beat. Until the first beat after power-up they are unknown.
 
