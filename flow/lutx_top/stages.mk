@@ -1,0 +1,93 @@
+.PHONY: top top-synth top-floorplan top-scan top-place top-picture top-counts top-distances top-early
+
+# top level
+TOP := $(BUILD)/lutx_top
+# every RTL file but those of the slice alone, which enters as a black box
+TOP_RTL ?= $(filter-out rtl/lutx_slice.sv rtl/lutx_slice_%.sv rtl/lutx_lane%.sv rtl/lutx_ovq_ram.sv,$(wildcard rtl/*.sv))
+TOP_SDC := constraints/lutx_top.func.sdc
+TOP_SDC_PARTS := constraints/lutx_top.common.sdc $(TOP_SDC) constraints/lutx_top.shift.sdc
+TOP_FLOW := flow/lutx_top
+
+# the slice enters as its abstract and its slow timing view
+SLICE_LEF ?= $(SLICE)/views/lutx_slice.lef
+SLICE_SLOW_LIB ?= $(SLICE)/views/lutx_slice_ss.lib
+TOP_LIBS := $(SLOW_LIBS) $(SLICE_SLOW_LIB)
+TOP_LEFS := $(LEF_FILES) $(SLICE_LEF)
+
+top: $(TOP)/synth_counts.txt $(TOP)/place.odb $(TOP)/place.png
+top-synth: $(TOP)/synth.v $(TOP)/synth_counts.txt
+top-floorplan: $(TOP)/floorplan.odb
+top-scan: $(TOP)/scan.odb
+top-place: $(TOP)/place.odb
+top-picture: $(TOP)/place.png
+
+$(TOP)/synth.stamp: $(TOP_RTL) $(TOP_SDC_PARTS) $(SYNTH_SCRIPT) $(TOP_LIBS) $(TOP_LEFS) FORCE
+	$(call stamp,$(SYNTH_VERSION) effort=$(SYNTH_EFFORT) dont_use=$(DONT_USE))
+
+$(TOP)/synth.v: export DESIGN := lutx_top
+$(TOP)/synth.v: export OUT_DIR := $(TOP)
+$(TOP)/synth.v: export RTL_FILES := $(TOP_RTL)
+$(TOP)/synth.v: export BLACKBOXES := lutx_slice
+$(TOP)/synth.v: export SDC_FILE := $(TOP_SDC)
+$(TOP)/synth.v: export DONT_USE := $(DONT_USE)
+$(TOP)/synth.v: export SYNTH_EFFORT := $(SYNTH_EFFORT)
+$(TOP)/synth.v: export SLOW_LIBS := $(TOP_LIBS)
+$(TOP)/synth.v: export LEF_FILES := $(TOP_LEFS)
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call SYNTH_RUN,$(TOP)/synth) || { tail -20 $(TOP)/synth.log; exit 1; }
+
+# cell counts by kind and threshold, the slices left out
+$(TOP)/synth_counts.txt: $(TOP)/synth.v scripts/cell_counts.py
+	$(PYTHON) scripts/cell_counts.py $(TOP)/synth_cells.txt --liberty $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	    --lef $(MACRO_LEFS) > $@
+
+top-counts: $(TOP)/synth_counts.txt
+	@cat $<
+
+# layout stages share these settings
+$(TOP)/%.odb: export SDC_FILE := $(TOP_SDC)
+$(TOP)/%.odb: export DONT_USE := $(PNR_DONT_USE)
+$(TOP)/%.odb: export STAGE_DIR := $(TOP)
+$(TOP)/%.odb: export SLOW_LIBS := $(TOP_LIBS)
+$(TOP)/%.odb: export LEF_FILES := $(TOP_LEFS)
+
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(COMMON_FLOW) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl \
+    $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl $(TOP_SDC_PARTS) FORCE
+	$(call stamp,$(PNR_VERSION) dont_use=$(PNR_DONT_USE))
+
+$(TOP)/floorplan.odb $(TOP)/floorplan.def &: $(TOP)/floorplan.stamp
+	NETLIST=$(TOP)/synth.v OUTPUT_DB=$(TOP)/floorplan.odb \
+	    $(call PNR_RUN,$(TOP_FLOW)/floorplan.tcl,$(TOP)/floorplan.log)
+
+$(TOP)/scan.stamp: $(TOP)/floorplan.odb $(COMMON_FLOW) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(TOP)/scan.odb $(TOP)/scan.def &: $(TOP)/scan.stamp
+	INPUT_DB=$(TOP)/floorplan.odb OUTPUT_DB=$(TOP)/scan.odb \
+	    $(call PNR_RUN,$(TOP_FLOW)/scan.tcl,$(TOP)/scan.log)
+
+$(TOP)/place.stamp: $(TOP)/scan.odb $(COMMON_FLOW) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(TOP_SDC_PARTS) FORCE
+	$(call stamp,$(PNR_VERSION) dont_use=$(PNR_DONT_USE))
+
+$(TOP)/place.odb $(TOP)/place.def &: $(TOP)/place.stamp
+	INPUT_DB=$(TOP)/scan.odb OUTPUT_DB=$(TOP)/place.odb \
+	    $(call PNR_RUN,$(TOP_FLOW)/place.tcl,$(TOP)/place.log)
+	@cat $(TOP)/place_summary.txt
+
+# picture of the placement, full size in build/ and small in runs/, where the cells of the top
+# are too small to draw one by one and show as grey
+$(TOP)/picture.stamp: $(TOP)/place.def flow/common/picture.tcl scripts/shrink_picture.py FORCE
+	$(call stamp,)
+
+$(TOP)/place.png: $(TOP)/picture.stamp
+	DEF_FILE=$(TOP)/place.def LEF_FILES="$(TOP_LEFS)" IMAGE=$@ IMAGE_WIDTH=3000 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(TOP)/picture.log 2>&1
+	$(PYTHON) scripts/shrink_picture.py --factor 6 $@ runs/lutx_top_place.png
+
+# wire lengths between the top's registers and the slice ports, for the slice budgets
+top-distances: $(TOP)/place.def
+	$(PYTHON) scripts/top_port_distances.py $< $(SLICE_LEF)
+
+# constraints of the placed top
+top-early: $(TOP)/place.def
+	$(SIGNOFF) run signoff/lutx_top.toml --early $< --out $(BUILD)/signoff_early_top

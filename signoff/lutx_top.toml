@@ -1,0 +1,36 @@
+include = "signoff/lutx_top.limits.toml"
+design = "designs/lutx_top.json"
+patience = 3
+
+[files]
+synth = "build/lutx_top/synth.v"
+def = "build/lutx_top/final.def"
+gds = "build/lutx_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lutx_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lutx_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "lutx_slice"
+lef = "build/lutx_slice/views/lutx_slice.lef"
+gds = "build/lutx_slice/final.gds"
+lib = { slow = "build/lutx_slice/views/lutx_slice_SS.lib", typical = "build/lutx_slice/views/lutx_slice_TT.lib", fast = "build/lutx_slice/views/lutx_slice_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
