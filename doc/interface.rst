@@ -101,7 +101,7 @@ Flow control
 
 The block holds up to four operations (the operation port register and an operation FIFO). ``sq_op_ready`` is high in the cycle after edge n if fewer than four operations are held after edge n.
 
-The block holds up to 64 operands in the operand queue and one in the operand port register. The operands held are those accepted and not yet paired. ``rf_opd_ready`` is high in the cycle after edge n if fewer than ``opq_threshold`` operands are held after edge n. The number held therefore never exceeds ``opq_threshold``, whatever values the ring has written. ``opq_threshold`` lies between 1 and 64.
+The block holds up to 64 operands in the operand queue and one in the operand port register. The operands held are those accepted and not yet paired. ``rf_opd_ready`` is high in the cycle after edge n if fewer than ``opq_threshold`` operands are held after edge n. No operand is taken while the number held is ``opq_threshold`` or more, so the number held never exceeds the largest threshold in force since it was last below that threshold. ``opq_threshold`` lies between 1 and 64.
 
 A lookup is issued only when the result overflow queue is empty and fewer than ``ovq_issue_limit`` lookups have been issued and not yet delivered. ``ovq_issue_limit`` lies between 1 and 16. A value of 6 or more lets back-to-back lookups run at one per cycle. TBLWR and illegal operations need no credit, but keep their place in the order, so an operation waits behind a lookup that cannot issue.
 
@@ -112,14 +112,14 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain. Let n0 be the first edge of ``clk`` at which ``rst_n`` is sampled low, and n1 the first later edge at which it is sampled high. The domain is in reset at edges n0+2 to n1+1.
 
-- After edge n0+2, ``sq_op_ready``, ``rf_opd_ready`` and ``rf_res_valid`` are low until edge n1+2. Every operation, operand and grant taken at edge n0+2 or earlier whose beat has not been driven by edge n0+2 is dropped. The operand queue, the operation FIFO and the result overflow queue are empty, and the illegal-operation counter, the operand-queue full-cycle counter and every disabled-lane counter are zero.
+- After edge n0+2, ``sq_op_ready``, ``rf_opd_ready`` and ``rf_res_valid`` are low until edge n1+2. Every operation, operand and grant taken at edge n0+2 or earlier whose beat has not been driven by edge n0+2 is dropped. A table write paired before edge n0+2 may or may not have been done. The operand queue, the operation FIFO and the result overflow queue are empty, and the illegal-operation counter, the operand-queue full-cycle counter and every disabled-lane counter are zero.
 - After edge n1+2 the ready outputs are high, and the first transfers can take place at edge n1+3.
 - A reset of ``clk`` alone changes no ring register and no table. The copies in the ``clk`` domain of the ring registers are not reset by ``rst_n``, so the lane enables and thresholds in force before the reset stay in force from edge n1+2 on.
 
 ``ring_rst_n`` resets the ring domain. Let m0 and m1 be the corresponding ``ring_clk`` edges.
 
 - After edge m0+2 and until edge m1+2, ``ring_out`` carries idle bytes (zero), and bytes sampled on ``ring_in`` at edges m0 to m1-1 are ignored. A packet whose first byte is sampled at edge m1 or later is taken whole.
-- From edge m0+2 on, every ring register holds its reset value. The ``clk`` domain follows within four ``clk`` cycles and reloads its copies of the ring registers in every cycle until the ring reset has ended, so after a reset of the ring domain alone the copies equal the ring registers, whatever was written before.
+- From edge m0+2 on, every ring register holds its reset value. The ``clk`` domain's copies of the ring registers take their reset values no later than four ``clk`` cycles after edge m0+1, and are reloaded in every ``clk`` cycle until a time between edge m1+1 and four ``clk`` cycles after it. After a reset of the ring domain alone the copies therefore equal the ring registers, whatever was written before.
 - A reset of the ring domain alone does not disturb the pipe, apart from the changed lane enables and thresholds. The counters in the ``clk`` domain keep counting and their ring copies are refreshed as usual.
 
 Both resets must be asserted together at power-up. ``ring_clk`` must not be faster than ``clk``.
@@ -141,15 +141,15 @@ Bit    Field   Meaning
 
 Every byte passes seven ``ring_clk`` register stages from ``ring_in`` to ``ring_out``: two input stages, the top node and the four slice nodes from west to east. A byte sampled at ``ring_in`` at edge m is driven on ``ring_out`` after edge m+6. A node that finds a header with ``done`` clear and ``hop`` not zero passes it on with ``hop`` less one. A node that finds ``done`` clear and ``hop`` zero takes the packet and passes the header on with ``done`` set. For a read it replaces the two data bytes with the register's value, taken whole when the node received the address byte. For a write it writes the register when it receives the second data byte and passes the data bytes unchanged. A read of an address that the node does not have returns zero. A write to it, or to a read-only register, has no effect. A packet that no node takes leaves with ``done`` clear.
 
-A slice node that is waiting for a header and receives a non-zero byte with bit 7 clear passes it on unchanged and adds one to its framing-error counter.
+A node that is waiting for a header and receives a non-zero byte with bit 7 clear passes it on unchanged. A slice node also adds one to its framing-error counter; the top node has no such counter.
 
 Top node (hop 0)
 
 ====== ================ ====== ======= =================================================
 Addr   Register         Access Reset   Meaning
 ====== ================ ====== ======= =================================================
-0x00   opq_threshold    rw     64      bits 6:0; a write below 1 stores 1, above 64 stores 64
-0x01   ovq_issue_limit  rw     8       bits 4:0; a write below 1 stores 1, above 16 stores 16
+0x00   opq_threshold    rw     64      bits 6:0; a 16-bit value written below 1 stores 1, above 64 stores 64
+0x01   ovq_issue_limit  rw     8       bits 4:0; a 16-bit value written below 1 stores 1, above 16 stores 16
 0x02   illegal_ops      ro     0       illegal operations consumed
 0x03   opq_full_cycles  ro     0       edges outside reset after which ``rf_opd_ready`` is low
 0x04   status           ro     \-      bit 0 is 1 while the ``clk`` domain is in reset
@@ -175,7 +175,7 @@ Lane enables
 
 Lane ``l`` of slice ``s`` computes bits ``32*l' + 31 : 32*l'`` of the slice's quarter of vector ``l / 8``, where ``l' = l mod 8``. The quarter of slice ``s`` is bits ``256*s + 255 : 256*s`` of the vector, so lane ``l`` of slice ``s`` gives ``rf_res_data[1024*(l/8) + 256*s + 32*(l mod 8) + 31 : ...]``.
 
-A disabled lane returns zero in every lookup. When a write disables a lane, the lane's result becomes zero at the edge at which the new mask takes effect in the ``clk`` domain, and stays zero until the lane is enabled again. A lookup whose beat is driven before or near that edge returns, in every lane of the slice, either the old or the new enables. A lookup whose operand is accepted later than 100 ns after the ring node received the second data byte uses the new enables. disabled_hits counts each lookup that uses a lane that is disabled for it. LUTI4 with 8-bit elements uses lanes 15:0 only.
+A disabled lane returns zero in every lookup. When a write disables a lane, the lane's result becomes zero at the edge at which the new mask takes effect in the ``clk`` domain, and stays zero until the lane is enabled again. A lookup whose beat is driven before or near that edge returns, in every lane of the slice, either the old or the new enables. A lookup whose operand is accepted later than 100 ns after the ring node received the second data byte uses the new enables. disabled_hits counts each lookup that uses a lane that is disabled for it, no later than the cycle in which the lookup's beat is driven. LUTI4 with 8-bit elements uses lanes 15:0 only.
 
 Requests that meet
 ------------------
