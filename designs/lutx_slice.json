@@ -71,7 +71,16 @@
     "seconds": 40,
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=function",
+      "+test=grants +seed=1",
+      "+test=grants +seed=2",
+      "+test=opq",
+      "+test=ring",
+      "+test=lanes",
+      "+test=reset",
+      "+test=ring_reset",
+      "+test=random +seed=3"
     ]
   },
   "macros": [

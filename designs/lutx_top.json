@@ -70,7 +70,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=function",
+      "+test=grants +seed=1",
+      "+test=grants +seed=2",
+      "+test=opq",
+      "+test=ring",
+      "+test=lanes",
+      "+test=reset",
+      "+test=ring_reset",
+      "+test=random +seed=3"
     ]
   },
   "macros": [
