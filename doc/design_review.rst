@@ -26,17 +26,17 @@ The plan was reviewed against the requirements before design work began. The rev
      - medium
      - With 16 lanes the second beat of a four-vector lookup reaches T3 seven cycles after T0, against the claimed six.
      - The six-cycle figure is stated for the first beat. The build has 32 lanes and one beat per lookup.
-     - Bench latency check of every beat in ``latency``.
+     - Bench latency check of every uncontended beat in ``workload`` and ``function``.
    * - DR-4
      - high
      - Writes to a lane mask (0, 1, 0) and then a ring reset alone left the ``clk`` copy at the old mask while the ring read back the reset value. After ``rst_n`` alone the opposite happened. The outcome depended on the parity of earlier writes.
      - The ring reset is carried into ``clk`` and reloads every copy while it is asserted. The copies are not reset by ``rst_n``. After either reset alone the copies equal the ring registers.
-     - ``reset_clk`` and ``reset_ring``, each after an even and an odd number of writes, with a read-back and a lookup that checks the mask in effect.
+     - ``reset`` and ``ring_reset``, each after an even and an odd number of writes, with a read-back and a lookup that checks the mask in effect.
    * - DR-5
      - high
      - A ring packet started in the first ring cycle after ``ring_rst_n`` ended lost its header in the two-stage reset synchronizer, and the address byte was taken as a header.
      - ``ring_in`` passes two plain registers ahead of the top's node, as deep as the synchronizer.
-     - ``reset_ring``, with a write and a read in the first ring cycle after the reset ends; ``reset_clk`` with a lookup in the first cycle after the reset ends.
+     - ``ring_reset``, with a write and a read in the first ring cycle after the reset ends; ``reset`` with a lookup in the first cycle after the reset ends.
    * - DR-6
      - high
      - A counter read through a handshake inside its own packet took about four ring cycles and returned the previous snapshot.
@@ -66,24 +66,24 @@ The plan was reviewed against the requirements before design work began. The rev
      - low
      - ``rst_n`` falling in traffic left the ready and valid outputs high for about three cycles, so "low while ``rst_n`` is low" could not be met.
      - A domain enters reset at a stated edge after its pin falls, and transfers before that edge are dropped.
-     - ``reset_clk`` checks the stated edge and that nothing accepted before it survives.
+     - ``reset`` checks the stated edge and that nothing accepted before it survives.
    * - DR-12
      - low
      - One refused grant stopped issue until the overflow queue drained and left the port idle for about six cycles.
      - The cost is stated in the specification for the register file's scheduler.
-     - ``grants`` reports the idle cycles after one refused grant against the stated cost.
+     - ``grants`` reports the idle cycles after one refused grant (FIGURE refused_grant_idle_cycles) against the stated cost.
    * - DR-13
      - high
      - With the ``clk`` copies reset by ``rst_n``, a reset of ``clk`` alone returned the lane masks and thresholds to their defaults until the ring node sent an update 27 to 40 cycles later, and a reset shorter than one ring cycle was never seen by the node.
      - The ``clk`` copies are reset only by the ring reset carried into ``clk``, so a reset of ``clk`` alone leaves them equal to the ring registers from its first cycle on.
-     - ``reset_clk``, with a disabled lane before the reset, a short reset pulse, and a lookup in the first cycle after the reset ends.
+     - ``reset``, with disabled lanes before the reset, a reset pulse of five cycles, and a lookup in the first cycle after the reset ends.
    * - DR-14
      - medium
      - A counter read sent its two bytes from a copy that could be refreshed between them, so 0x00F0 followed by 0x0120 read as 0x0020.
      - The node takes the whole value at one edge when it receives the address byte and sends both bytes from it.
-     - ``ring``, reading a counter while it counts quickly and checking that the value is one the counter held.
+     - ``opq``, reading the full-cycle counter while it counts every cycle and checking that the value is one the counter held.
    * - DR-15
      - high
      - A ready threshold of 64 with the ready computed from the current count let two operands in after the queue was full, and an issue limit of 0 blocked every lookup.
      - The ready registers are computed from the state after the coming edge, so no more operands are held than the threshold. Both ring values are clamped (1 to 64 and 1 to 16).
-     - ``opq_full`` with threshold 64 and a stalled register file; ``ring`` writes 0 and out-of-range values and reads back the clamped ones, followed by lookups.
+     - ``opq`` with threshold 64 behind a full queue and a stalled register file, and 0 written; ``grants`` writes 0 and 100 to the issue limit; ``ring`` writes out-of-range values and reads back the clamped ones.

@@ -94,7 +94,7 @@ Latency
 
 An operand accepted at edge n, whose operation was accepted at edge n or earlier, whose lookup meets an empty operand queue and an empty result path, and whose grant was high at edge n+2, gives its beat in the cycle after edge n+6. The register file schedules its write port on this figure.
 
-A lookup that is not granted in time waits in the result overflow queue. While that queue holds anything, no lookup is issued, and the port stays idle until the queue has drained and the next lookup has passed the pipe. One refused grant in a stream of back-to-back lookups therefore costs the port about six idle cycles after the queued beats, and the register file's scheduler should avoid isolated refusals.
+A lookup that is not granted in time waits in the result overflow queue. While that queue holds anything, no lookup is issued, and the port stays idle until the queue has drained and the next lookup has passed the pipe. One refused grant in a stream of back-to-back lookups therefore costs the port, besides the refused cycle, about five granted cycles without a beat while the lookups in flight enter the queue (each write holds a read back), and about four idle cycles after the queued beats while the next lookup passes the pipe. The register file's scheduler should avoid isolated refusals.
 
 Flow control
 ------------

@@ -28,6 +28,9 @@ SHAPES = {
 LATENCY = 6
 READY_LATENCY = 5
 
+# clk cycles for a ring write or a ring reset to reach the clk copies
+COPY_CYCLES = 4
+
 # ring
 RING_STAGES = 7
 TOP_REGISTERS = {0x00: 64, 0x01: 8}
@@ -163,8 +166,33 @@ def uncontended_beat_edge(operand_edge):
 
 
 def beat_allowed(grant_edges, beat_edge):
-    """A beat driven after edge n+5 needs a grant sampled at edge n."""
-    return (beat_edge - READY_LATENCY) in grant_edges
+    """A beat driven after edge n+4, and sampled at edge n+5, needs a grant sampled at edge n."""
+    return (beat_edge + 1 - READY_LATENCY) in grant_edges
+
+
+def copy_window(change_time, period):
+    """Times between which a clk copy changes after a ring write or the reset's edge m0+1.
+
+    The copy changes at one of the clk edges in the window, so it is certain at every edge
+    later than the start plus three periods.
+    """
+    return change_time, change_time + COPY_CYCLES * period
+
+
+def opd_ready(held, threshold):
+    """rf_opd_ready in the cycle after an edge, from the operands held after it."""
+    return held < threshold
+
+
+def table_candidates(before, writes):
+    """Contents a table may hold after a reset entry, given its contents before the writes
+    paired ahead of the reset edge and not known to be done. Each may or may not have been
+    done, so the table holds its old contents or those of any one of them."""
+    result = [] if before is None else [before]
+    for contents in writes:
+        if contents not in result:
+            result.append(contents)
+    return result
 
 
 def stream_schedule(op_edges, operand_edges):
@@ -310,10 +338,22 @@ def self_test():
     assert kind(make_op(TBLWR, 3, 1, 3)) == KIND_TBLWR
     assert vmask(make_op(LUTI4, 0, 0, 0)) == 0x3
     assert stream_schedule([3, 4, 6], [3, 5, 5]) == [9, 11]
-    assert ungranted_beats([10], [15, 16]) == [16]
+    assert ungranted_beats([10], [14, 15]) == [15]
+    assert ungranted_beats([5], [uncontended_beat_edge(3)]) == []
+    assert copy_window(100.0, 0.74) == (100.0, 100.0 + 4 * 0.74)
+    assert opd_ready(63, 64) and not opd_ready(64, 64) and not opd_ready(1, 1)
+    assert table_candidates(7, [9, 7, 11]) == [7, 9, 11]
+    thresholds = [clamp_register(0, 0, v) for v in (0, 1, 64, 65, 0x80, 0x100, 0xFFFF)]
+    assert thresholds == [1, 1, 64, 64, 64, 64, 64]
+    limits = [clamp_register(0, 1, v) for v in (0, 0x11, 0x20, 100, 0xFFFF)]
+    assert limits == [1, 16, 16, 16, 16]
     ring = Ring()
     out = ring.run(packet(0, 2, 0x00) + [0] * 8)
     assert out[6] == 0x80 | (0 << 3) | 0x04 and out[8:10] == [0xFF, 0xFF]
+    ring = Ring()
+    out = ring.run(packet(0, 0, 0x00) + [0x2A] + packet(0, 0, 0x01) + [0] * 8)
+    assert out[10] == 0x2A and out[11] == 0x84 and out[13:15] == [0x00, 0x08]
+    assert [n.framing_errors for n in ring.nodes[1:]] == [1, 1, 1, 1]
     rng = random.Random(1)
     pipe = Pipe()
     pipe.execute(make_op(TBLWR, 0, 1), random_table(rng))

@@ -197,11 +197,12 @@ def ring_case(directory):
     read(1, 0x04)
     read(4, 0x80)
 
-    # clamped writes to the top
-    for value in (0x0000, 0xFFFF, 65, 200, 33):
+    # clamped writes to the top, some of which would store another value if only the
+    # register's bits were clamped
+    for value in (0x0000, 0xFFFF, 65, 200, 0x0080, 0x0100, 0x8001, 64, 1, 33):
         write(0, 0x00, value)
         read(0, 0x00)
-    for value in (0x0000, 0xFFFF, 17, 5):
+    for value in (0x0000, 0xFFFF, 17, 0x0020, 100, 0x0101, 16, 1, 5):
         write(0, 0x01, value)
         read(0, 0x01)
 
@@ -233,11 +234,17 @@ def ring_case(directory):
     read(0, 0x00, done=1)
     read(2, 0x00)
 
-    # framing errors between packets, with and without idle bytes
+    # framing errors between packets, with and without idle bytes, and stray bytes that pass
+    # the top node right behind a packet and right ahead of one
     send([0x01], 2)
     send([0x7F])
     read(1, 0x03)
     send([0x55], 1)
+    read(0, 0x01)
+    send([0x2A])
+    read(0, 0x00)
+    send([0x40, 0x3C])
+    write(3, 0x01, 0x0FF0)
     for hop in range(1, 5):
         read(hop, 0x03)
 
