@@ -8,7 +8,19 @@ The behaviour at the ports is specified in the Interface of lutx_top. This docum
 Sizing
 ------
 
-The sizing parameter is ``LANES``, the 32-bit lookup lanes in each slice, which are grouped by eight. This revision is built and verified at ``LANES`` = 32, with one lane group for each result vector, so a four-vector lookup returns in one beat. Throughput is ``LANES`` x 128 = 4,096 result bits per cycle.
+The sizing parameter is ``LANES``, the 32-bit lookup lanes in each slice, which are grouped by eight. Throughput is ``LANES`` x 128 result bits per cycle. The first full-size synthesis of the slice at ``LANES`` = 32 gave 32,132 cells (7,122 flops) against a planned 60,000, and the top gave 20,812 cells against a planned 35,000. The lane array is about three quarters of the slice, so ``LANES`` = 16 would give about 20,000 cells. The value 32 is therefore the one nearest the planned size, and it stays. The entry select came out smaller than planned because every result bit is one AND-OR over the 32 table rows that its three element sizes can reach, with the element size and slot index decoded into row selects ahead of the table data.
+
+The planned sizes are corrected to the synthesized ones:
+
+============ ============================ ============= ============== =============
+Level        Cells at synthesis           Flops         Cells routed   Macro area
+============ ============================ ============= ============== =============
+lutx_slice   34,000 (33,813 at present)   7,135         44,642         6,224 um2
+lutx_top     23,000 (22,662 at present)   9,273         32,000 placed  3,745 um2
+whole block  about 200,000                about 37,800
+============ ============================ ============= ============== =============
+
+The RTL is written for ``LANES`` = 32. A build of 16 lanes, which the requirements accept, would need the second beat of each lookup and its vector mask, and is not implemented.
 
 Pipeline
 --------
@@ -72,3 +84,19 @@ Control ring
 ------------
 
 Each node is ``lutx_ring_node``, one ``ring_clk`` stage that parses packets, passes bytes on and gives its register block an address, a capture strobe at the address byte, a write strobe and data at the second data byte, and a framing-error strobe. Configuration crosses into ``clk`` through ``lutx_cfg_cdc``, which holds the ring register and a toggle; the ``clk`` side synchronizes the toggle and loads its copy while the ring register is stable. Its ``clk`` side is reset by the ring reset carried into ``clk``, never by ``rst_n``. Counters cross into the ring domain through ``lutx_count_cdc``, a free-running request and acknowledge loop whose ``clk`` side holds a snapshot stable between requests.
+
+Floorplan
+---------
+
+The slice outline is the synthesized cell area with every flop swapped for its scan twin, plus the area of the four overflow-queue macros, divided by the starting utilization of 0.58. This gives 109.296 by 194.4 um, with the macros in one column on the east edge, pins facing west, vector 0 at the north. The derivation, the pin assignment and the port budgets are in Budgets of lutx_slice.
+
+The top die follows from the slice. Four slices in R0 with channels of 9.94 um and 5.18 um of top area at each end give a width of 477.36 um. The strip above the slices is 69 um tall, set by the horizontal wires that leave the centre (about 512 index bits and 512 table-write bits each way, and the operation), so the die is 477.36 by 265.68 um, 1.80 to 1. A die of exactly 2 to 1 at this slice size would add about 70 um of empty top area at the ends.
+
+The sixteen operand-queue macros stand in one row along the top of the strip, the western eight mirrored so that every pin side faces the centre, with a pin channel on each side. Each bank's 64 operand bits enter on M7 directly above the bank, so an operand bit drops to its port register and its bank, and only one wire per bit travels to the centre. T1, the crossbar and the four T2 groups are held in the 64.8 um gap at the centre of the row, and T3 in a band along the tops of the slices, under each slice's own result pins on M5.
+
+Slices route on M1 to M6 and the top on M1 to M7. The power grid has M1 and M2 rails and M5 and M6 straps in the slices, whose supply pins are the M6 straps, and M7 over the whole die with M8 and M9 at the top, fed from bumps on M9. The static drop limit of 3% per rail is shared as 1.0% inside a slice and 2.0% from the bumps to the slice pins.
+
+Clocking
+--------
+
+``clk`` enters at the centre of the north edge of the top and at the middle of each slice's pin row. Inside the slice, the overflow-queue macros' clock pins hang on the register tree, and ``ring_clk`` has a tree of its own. The slice's insertion delay is about 260 ps at SS, with a spread of 25 ps over 7,036 registers.
