@@ -10,3 +10,9 @@ SYNTH_RUN = $(SYNTH) --run-record $(1).run.json $(SYNTH_SCRIPT) > $(1).log 2>&1
 
 # layout: one script a stage, its log beside the database
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+# simulation: the file list and top come from $SIM_FILES and $SIM_TOP in the environment of the
+# checks' scripts, which run these through the shell
+SIM_THREADS := 3
+SIM_GATES = $(SIM) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $$SIM_TOP -f $$SIM_FILES
+SIM_RTL = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $$SIM_TOP -f $$SIM_FILES
