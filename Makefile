@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 6
 BUILD := build
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -140,4 +140,87 @@ slice-counts: $(SLICE)/synth_counts.txt
 slice-early: $(SLICE)/place.def
 	$(SIGNOFF) run signoff/lutx_slice.toml --early $< --out $(BUILD)/signoff_early_slice
 
+# Stages from the clock tree on time both modes at SS and FF in one session, with the macros'
+# typical view at both corners.
+KLAYOUT ?= klayout
+FAST_LIBS := $(call kit_libs,FF) $(MACRO_LIBS)
+TYPICAL_LIBS := $(call kit_libs,TT) $(MACRO_LIBS)
+CLOSING_FLOW := $(COMMON_FLOW) flow/common/closing.tcl $(SLICE_FLOW)/corners.tcl
+export FAST_LIBS
+$(SLICE)/%.odb: export SHIFT_SDC_FILE := constraints/lutx_slice.shift.sdc
+
+# A stage that is asked for by its DEF, as the GDS asks for final.def, runs with the same settings.
+$(SLICE)/%.def: export SDC_FILE := $(SLICE_SDC)
+$(SLICE)/%.def: export SHIFT_SDC_FILE := constraints/lutx_slice.shift.sdc
+$(SLICE)/%.def: export DONT_USE := $(PNR_DONT_USE)
+$(SLICE)/%.def: export STAGE_DIR := $(SLICE)
+.PHONY: slice-stitch slice-cts slice-route slice-gds slice-views slice-signoff
+
+slice-stitch: $(SLICE)/stitch.odb
+slice-cts: $(SLICE)/cts.odb
+slice-route: $(SLICE)/final.odb
+slice-gds: $(SLICE)/final.gds
+slice-views: $(SLICE)/views/lutx_slice.lef $(foreach corner,ss tt ff,$(SLICE)/views/lutx_slice_$(corner).lib)
+
+# the whole sign-off of the routed slice, which takes about an hour
+slice-signoff: $(SLICE)/final.def $(SLICE)/final.gds $(SLICE)/synth.v
+	$(SIGNOFF) run signoff/lutx_slice.toml --out $(BUILD)/signoff_slice
+
+# scan chains by location, with the order and inversion of each in chains.tsv
+$(SLICE)/stitch.stamp: $(SLICE)/place.odb $(COMMON_FLOW) flow/common/stitch.tcl $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/stitch.tcl \
+    $(SLICE_SDC_PARTS) FORCE
+	$(call stamp,$(PNR_VERSION) dont_use=$(PNR_DONT_USE))
+
+$(SLICE)/stitch.odb $(SLICE)/stitch.def $(SLICE)/chains.tsv &: $(SLICE)/stitch.stamp
+	INPUT_DB=$(SLICE)/place.odb OUTPUT_DB=$(SLICE)/stitch.odb \
+	    $(call PNR_RUN,$(SLICE_FLOW)/stitch.tcl,$(SLICE)/stitch.log)
+
+# clock trees, and repair of both modes at both corners
+$(SLICE)/cts.stamp: $(SLICE)/stitch.odb $(CLOSING_FLOW) $(SLICE_FLOW)/cts.tcl $(SLICE_SDC_PARTS) $(FAST_LIBS) FORCE
+	$(call stamp,$(PNR_VERSION) dont_use=$(PNR_DONT_USE))
+
+$(SLICE)/cts.odb $(SLICE)/cts.def &: $(SLICE)/cts.stamp
+	INPUT_DB=$(SLICE)/stitch.odb OUTPUT_DB=$(SLICE)/cts.odb \
+	    $(call PNR_RUN,$(SLICE_FLOW)/cts.tcl,$(SLICE)/cts.log)
+	@cat $(SLICE)/cts_summary.txt
+
+# global and detailed route, fill, and timing on extracted wires
+$(SLICE)/route.stamp: $(SLICE)/cts.odb $(CLOSING_FLOW) $(SLICE_FLOW)/route.tcl $(SLICE_SDC_PARTS) $(FAST_LIBS) FORCE
+	$(call stamp,$(PNR_VERSION) dont_use=$(PNR_DONT_USE))
+
+$(SLICE)/final.odb $(SLICE)/final.def &: $(SLICE)/route.stamp
+	INPUT_DB=$(SLICE)/cts.odb OUTPUT_DB=$(SLICE)/final.odb \
+	    $(call PNR_RUN,$(SLICE_FLOW)/route.tcl,$(SLICE)/route.log)
+	@cat $(SLICE)/route_summary.txt
+
+# layout with the kit's cells; the macros have no layout in the kit and stay empty
+SLICE_GDS_CELLS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE)/gds.stamp: $(SLICE)/final.def flow/common/gds.py $(LEF_FILES) $(SLICE_GDS_CELLS) FORCE
+	$(call stamp,$(shell $(KLAYOUT) -v 2>/dev/null))
+
+$(SLICE)/final.gds: $(SLICE)/gds.stamp
+	$(KLAYOUT) -zz -r flow/common/gds.py -rd def_file=$(SLICE)/final.def -rd out_file=$@ \
+	    -rd lef_files="$(LEF_FILES)" -rd gds_files="$(SLICE_GDS_CELLS)" -rd allow_empty=fakeram7_64x256 \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt > $(SLICE)/gds.log 2>&1 || { tail -20 $(SLICE)/gds.log; exit 1; }
+
+# abstract and timing views for the top, each corner in a session of its own
+$(SLICE)/views.stamp: $(SLICE)/final.odb $(SLICE_FLOW)/views.tcl flow/common/abstract.tcl $(SLICE_SDC_PARTS) \
+    $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(SLICE)/views/lutx_slice.lef: $(SLICE)/views.stamp
+	mkdir -p $(@D)
+	INPUT_DB=$(SLICE)/final.odb LEF_OUT=$@ $(call PNR_RUN,flow/common/abstract.tcl,$(SLICE)/views_lef.log)
+
+$(SLICE)/views/lutx_slice_ss.lib: VIEW_LIBS = $(SLOW_LIBS)
+$(SLICE)/views/lutx_slice_tt.lib: VIEW_LIBS = $(TYPICAL_LIBS)
+$(SLICE)/views/lutx_slice_ff.lib: VIEW_LIBS = $(FAST_LIBS)
+$(SLICE)/views/lutx_slice_%.lib: $(SLICE)/views.stamp
+	mkdir -p $(@D)
+	INPUT_DB=$(SLICE)/final.odb VIEW_LIBS="$(VIEW_LIBS)" VIEW_CORNER=$* VIEW_OUT=$@ SDC_FILE=$(SLICE_SDC) \
+	    $(call PNR_RUN,$(SLICE_FLOW)/views.tcl,$(SLICE)/views_$*.log)
+
 -include flow/lutx_top/stages.mk
+include tools/equiv.mk
+include checks.mk

@@ -17,7 +17,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_case_analysis $test_mode_value [get_ports test_mode]
 
 # the top's cells at the ports
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# A timing model counts the clock port's driving cell into every arc, so the slice's timing views are written with timing_view set and no driving cell.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

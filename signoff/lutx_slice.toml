@@ -18,6 +18,11 @@ sdc = ["constraints/lutx_slice.shift.sdc"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
 
+# the bench is the top's, so the top's macros need their models here too
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

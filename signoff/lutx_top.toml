@@ -27,7 +27,7 @@ model = ["models/fakeram7_64x256.v"]
 name = "lutx_slice"
 lef = "build/lutx_slice/views/lutx_slice.lef"
 gds = "build/lutx_slice/final.gds"
-lib = { slow = "build/lutx_slice/views/lutx_slice_SS.lib", typical = "build/lutx_slice/views/lutx_slice_TT.lib", fast = "build/lutx_slice/views/lutx_slice_FF.lib" }
+lib = { slow = "build/lutx_slice/views/lutx_slice_ss.lib", typical = "build/lutx_slice/views/lutx_slice_tt.lib", fast = "build/lutx_slice/views/lutx_slice_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
