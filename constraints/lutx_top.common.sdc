@@ -13,9 +13,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # test mode
-# scan_en is held by the tester for the whole of a mode, high while the chains shift
-set_case_analysis $scan_mode [get_ports scan_en]
-# test_mode is held with it, so that in shift mode the reset pins act directly
+# test_mode is held by the tester for the whole of a mode, high in shift mode so that the reset pins act directly
 set_case_analysis $scan_mode [get_ports test_mode]
 
 # neighbouring blocks
@@ -50,7 +48,9 @@ set_output_delay {*}$ring_reference -min 0 [get_ports {ring_out[*]}]
 
 # resets
 # rst_n and ring_rst_n are asynchronous to both clocks and enter through two-flop synchronizers, so setup is only bounded, by one clk period, to keep each pin near its first stage
-set_max_delay 740 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# The bound names the first stages, because the test-mode bypass behind each synchronizer is a gate in which the timer still sees the pin with test_mode at 0, and a bound on the whole fanout put one clk period on every reset in the die.
+set_max_delay 740 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_reset.u_sync.stage1*/D}]
+set_max_delay 740 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins {u_ring_reset.u_sync.stage1*/D}]
 # for the same reason no hold time is owed to either clock
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -34,3 +34,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# scan ports: data in the functional mode, where scan_en is free for hold repair, and 10 ns in shift
+[[timing.port]]
+name = ["scan_in[16]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out[16]"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 0.3]
+modes = ["func"]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.3]
+modes = ["func"]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# functional ports keep their budgets in the shift mode, where clk runs at 10 ns
+[[timing.port]]
+name = ["rf_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["sq_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.37]

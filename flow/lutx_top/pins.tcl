@@ -39,13 +39,16 @@ place_north {rf_opd_valid clk rf_opd_ready} M7 [expr {$centre - 1.0}] [expr {$ce
 
 # result port
 # Each slice's quarter of the four vectors lies on M5 right above the slice, in the order of
-# the slice's own result pins and as close above each as the M5 tracks allow, so that every
-# result bit runs straight north through its T3 register.
+# the slice's own result pins. These pins step two M5 tracks (0.096 um) where the slice's pins step
+# two M3 tracks (0.072 um), so the row is centred on the slice's pins: a result then moves at
+# most about 12 um sideways on its way north, and no more than about 130 cross any one place.
 set m5 [[ord::get_db_tech] findLayer M5]
 set m5_grid [$block findTrackGrid $m5]
 set m5_origin [ord::dbu_to_microns [lindex [$m5_grid getGridPatternX 0] 0]]
 set m5_pitch [ord::dbu_to_microns [lindex [$m5_grid getGridPatternX 0] 2]]
 set m5_width [ord::dbu_to_microns [$m5 getWidth]]
+set lowest [expr {round((1.0 - $m5_origin) / $m5_pitch)}]
+set highest [expr {round(($die_width - 1.0 - $m5_origin) / $m5_pitch)}]
 foreach name $slices {
     regexp {(\d+)$} $name -> s
     set origin [expr {$end_space + $s * $slice_pitch}]
@@ -55,31 +58,33 @@ foreach name $slices {
         set x [expr {$origin + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
         lappend wanted [list $x [expr {1024 * ($k / 256) + 256 * $s + $k % 256}]]
     }
+    set wanted [lsort -real -index 0 $wanted]
 
-    set low [expr {round(($origin + 1.0 - $m5_origin) / $m5_pitch)}]
-    set high [expr {round(($origin + $slice_width - 1.0 - $m5_origin) / $m5_pitch)}]
-    set previous [expr {$low - 2}]
-    set tracks {}
-    foreach pair [lsort -real -index 0 $wanted] {
-        lassign $pair x bit
-        set previous [expr {max($previous + 2, round(($x - $m5_origin) / $m5_pitch))}]
-        lappend tracks [list $previous $bit]
+    # first track from the median offset, kept inside the die
+    set offsets {}
+    set k 0
+    foreach pair $wanted {
+        lappend offsets [expr {([lindex $pair 0] - $m5_origin) / $m5_pitch - 2 * $k}]
+        incr k
     }
-
-    # pull back from the east end of the slice where the row ran past it
-    set next [expr {$high + 2}]
-    foreach pair [lreverse $tracks] {
-        lassign $pair track bit
-        set next [expr {min($track, $next - 2)}]
-        place_pin -pin_name "rf_res_data\[$bit\]" -layer M5 \
-            -location [list [expr {$m5_origin + $next * $m5_pitch}] [expr {$die_height - 0.15}]] \
+    set offsets [lsort -real $offsets]
+    set first [expr {round([lindex $offsets [expr {[llength $offsets] / 2}]])}]
+    set first [expr {min(max($first, $lowest), $highest - 2 * ([llength $wanted] - 1))}]
+    set track $first
+    foreach pair $wanted {
+        place_pin -pin_name "rf_res_data\[[lindex $pair 1]\]" -layer M5 \
+            -location [list [expr {$m5_origin + $track * $m5_pitch}] [expr {$die_height - 0.15}]] \
             -pin_size [list $m5_width 0.3]
+        incr track 2
     }
+    puts [format "results of %s on M5 from %.2f to %.2f um" $name \
+        [expr {$m5_origin + $first * $m5_pitch}] [expr {$m5_origin + ($track - 2) * $m5_pitch}]]
 }
 
-# result sideband, in the channel between the middle slices
+# result sideband, on M7 beside the clock, where slice 2's results need the M5 tracks
 set sideband [concat rf_res_ready rf_res_valid [bus rf_res_vmask 4] [bus rf_res_tag 8]]
-place_north $sideband M5 [expr {$centre - 2.0}] [expr {$centre + 2.0}]
+place_north [lrange $sideband 0 6] M7 [expr {$centre - 3.0}] [expr {$centre - 1.2}]
+place_north [lrange $sideband 7 end] M7 [expr {$centre + 1.2}] [expr {$centre + 3.0}]
 
 # west edge
 # Sequencer high in the strip. The ring input sits lowest, next to the ring input of the first

@@ -25,6 +25,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 set_dont_use $::env(DONT_USE)
 
+# Sign-off judges slew, load and fanout by the libraries and has no noise analysis. Left on, the
+# noise cures sharpened every net into or over a slice and put some 30,000 buffers into the
+# strip on global routes, which then no longer routed.
+set_signoff_parts -noise_cures 0
+
 source flow/common/reports.tcl
 
 set block [ord::get_db_block]

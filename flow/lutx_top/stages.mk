@@ -91,3 +91,65 @@ top-distances: $(TOP)/place.def
 # constraints of the placed top
 top-early: $(TOP)/place.def
 	$(SIGNOFF) run signoff/lutx_top.toml --early $< --out $(BUILD)/signoff_early_top
+
+# Stages from the clock tree on time setup at SS and hold at SS and FF in one session, with each
+# slice view at its own corner.
+.PHONY: top-stitch top-cts top-route top-gds top-congestion
+SLICE_FAST_LIB ?= $(SLICE)/views/lutx_slice_ff.lib
+SLICE_CHAINS ?= $(SLICE)/chains.tsv
+TOP_FAST_LIBS := $(FAST_LIBS) $(SLICE_FAST_LIB)
+TOP_CLOSING_FLOW := $(COMMON_FLOW) flow/common/closing.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/reports.tcl
+
+top-stitch: $(TOP)/stitch.odb
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+
+$(TOP)/%.odb: export FAST_LIBS := $(TOP_FAST_LIBS)
+$(TOP)/%.odb: export SHIFT_SDC_FILE := constraints/lutx_top.shift.sdc
+
+# scan chains by location, through the slices' own chains, with the order and inversion in chains.tsv
+$(TOP)/stitch.stamp: $(TOP)/place.odb $(COMMON_FLOW) flow/common/stitch.tcl $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stitch.tcl \
+    $(SLICE_CHAINS) $(TOP_SDC_PARTS) FORCE
+	$(call stamp,$(PNR_VERSION) dont_use=$(PNR_DONT_USE))
+
+$(TOP)/stitch.odb $(TOP)/stitch.def $(TOP)/chains.tsv &: $(TOP)/stitch.stamp
+	INPUT_DB=$(TOP)/place.odb OUTPUT_DB=$(TOP)/stitch.odb SLICE_CHAINS=$(SLICE_CHAINS) \
+	    $(call PNR_RUN,$(TOP_FLOW)/stitch.tcl,$(TOP)/stitch.log)
+
+# clock trees and repair at both corners
+$(TOP)/cts.stamp: $(TOP)/stitch.odb $(TOP_CLOSING_FLOW) $(TOP_FLOW)/cts.tcl $(TOP_SDC_PARTS) $(TOP_FAST_LIBS) FORCE
+	$(call stamp,$(PNR_VERSION) dont_use=$(PNR_DONT_USE))
+
+$(TOP)/cts.odb $(TOP)/cts.def &: $(TOP)/cts.stamp
+	INPUT_DB=$(TOP)/stitch.odb OUTPUT_DB=$(TOP)/cts.odb \
+	    $(call PNR_RUN,$(TOP_FLOW)/cts.tcl,$(TOP)/cts.log)
+	@cat $(TOP)/cts_summary.txt
+
+# global and detailed route, fill, and timing on extracted wires
+$(TOP)/route.stamp: $(TOP)/cts.odb $(TOP_CLOSING_FLOW) $(TOP_FLOW)/route.tcl $(TOP_SDC_PARTS) $(TOP_FAST_LIBS) FORCE
+	$(call stamp,$(PNR_VERSION) dont_use=$(PNR_DONT_USE))
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/route.stamp
+	INPUT_DB=$(TOP)/cts.odb OUTPUT_DB=$(TOP)/final.odb \
+	    $(call PNR_RUN,$(TOP_FLOW)/route.tcl,$(TOP)/route.log)
+	@cat $(TOP)/route_summary.txt
+
+# layout with the slices' own layout and the kit's cells; the queue macros have no layout in the
+# kit and stay empty
+SLICE_GDS ?= $(SLICE)/final.gds
+TOP_GDS_FILES := $(SLICE_GDS_CELLS) $(SLICE_GDS)
+
+$(TOP)/gds.stamp: $(TOP)/final.def flow/common/gds.py $(TOP_LEFS) $(TOP_GDS_FILES) FORCE
+	$(call stamp,$(shell $(KLAYOUT) -v 2>/dev/null))
+
+$(TOP)/final.gds: $(TOP)/gds.stamp
+	$(KLAYOUT) -zz -r flow/common/gds.py -rd def_file=$(TOP)/final.def -rd out_file=$@ \
+	    -rd lef_files="$(TOP_LEFS)" -rd gds_files="$(TOP_GDS_FILES)" -rd allow_empty="fakeram7_64x256|fakeregfile_64x64" \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+
+# map of the crowded gcells of the last global route that left any, over the macros
+top-congestion:
+	@report=$$(ls -t $(TOP)/route_congestion.rpt $(TOP)/place_congestion.rpt 2>/dev/null | head -1); \
+	if [ -z "$$report" ]; then echo "no crowded gcells reported in $(TOP)"; \
+	else $(PYTHON) scripts/top_congestion.py $$report $(TOP)/place.def --image $(TOP)/congestion.png; fi

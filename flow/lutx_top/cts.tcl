@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+# The tree builder would give the queue macros a tree of their own, so their clock pins are
+# taken off and hung on the register tree once it stands. The slices stay on the tree as sinks
+# whose own insertion delay, from their views, the top's registers are balanced against.
+set bank_clocks [concat [detach_clock_pins fakeregfile_64x64 wclk] [detach_clock_pins fakeregfile_64x64 rclk]]
+
+# clock trees
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 25 -apply_ndr half
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+attach_clock_pins $bank_clocks clk 0.55 BUFx12f_ASAP7_75t_L 60
+report_cts -out_file [file join $::env(STAGE_DIR) cts_tree.txt]
+estimate_parasitics -placement
+report_top cts_tree
+
+# repair at both corners
+repair_design -case_ports
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_top cts
+write_stage
