@@ -162,11 +162,15 @@ Plusargs                   Covers                                               
                            ``clk`` cycles after lanes were disabled and both
                            thresholds set to their smallest values, read-back,
                            and both resets together
-``+test=ring_reset``       ``ring_rst_n`` alone in traffic after odd and after   DR-4, DR-5      8,786
-                           even numbers of writes, with a packet cut by the
-                           reset and bytes sent during it, a packet whose header
-                           is sampled at edge m1, read-back, threshold back at
-                           64, and ``clk`` counters unchanged
+``+test=ring_reset``       ``ring_rst_n`` alone in traffic after odd and after   DR-4, DR-5      9,475
+                           even numbers of writes, with a write cut by the
+                           reset before ``u_slice_1`` and one cut inside it, a
+                           whole write or read taken by ``u_slice_1`` just
+                           before a reset, bytes sent during it, a packet whose
+                           header is sampled at edge m1, read-back,
+                           opq_full_cycles read by the first packet after a
+                           reset while it counts, threshold back at 64, and
+                           ``clk`` counters unchanged
 ``+test=random +seed=3``   random operations of every kind, valid changes,       all             4,937
                            grants and ring traffic (masks, thresholds, limits
                            and reads)
@@ -306,6 +310,87 @@ checks for unknown values as well.
 The sign-off runs the bench in Verilator with the files of the design description,
 ``tests/cases`` as its data and one entry for each row of the table of runs, adding
 ``+period_ns`` last.
+
+Surviving mutants
+-----------------
+
+The mutant check of the sign-off left nine mutants alive on this revision. Two of them now make the
+ring_reset run fail. The other seven change nothing that the Interface of lutx_top lets the ports
+show, so no run can catch them and they stay listed. Two of these need a decision in the
+specification.
+
+==== ============================= ========================================== ====================
+No.  Line                          Change                                     Outcome
+==== ============================= ========================================== ====================
+2    ``rtl/lutx_ovq_ctl.sv:22``    bypass of ``u_slice_3`` taken without a    not observable
+                                   result
+7    ``rtl/lutx_result.sv:106``    issue check ignores the first write into   not fixed by the
+                                   the overflow queue                         specification
+24   ``rtl/lutx_ovq_ctl.sv:28``    beat of ``u_slice_1`` in every cycle       not observable
+90   ``rtl/lutx_reset_sync.sv:17`` ring reset of ``u_slice_3`` into ``clk``   not fixed by the
+                                   ignores ``test_mode``                      specification
+96   ``rtl/lutx_sync.sv:12``       opq_full_cycles crossing sees the ``clk``  caught by
+                                   domain always in reset                     ``+test=ring_reset``
+97   ``rtl/lutx_count_cdc.sv:69``  disabled_hits crossing of ``u_slice_1``    not observable
+                                   copies in every ring cycle
+101  ``rtl/lutx_cfg_cdc.sv:38``    opq_threshold copy reloads while the       not observable
+                                   write toggle is high
+108  ``rtl/lutx_ring_node.sv:65``  node of ``u_slice_1`` resets into the      caught by
+                                   high data byte                             ``+test=ring_reset``
+110  ``rtl/lutx_count_cdc.sv:43``  ``clk`` side of the disabled_hits          not observable
+                                   crossing of ``u_slice_3`` never reset
+==== ============================= ========================================== ====================
+
+Mutant 96 resets the ring side of the opq_full_cycles crossing with every ring reset, so the first
+copy after the reset is the count taken as the reset began. The ring_reset run holds 64 operands
+with no operation, so that the counter counts in every cycle, resets the ring for twelve
+``ring_clk`` cycles and reads opq_full_cycles with a packet whose header is sampled at edge m1. The
+mutant returns a value about 140 ns old, outside the six-cycle window of the ring model.
+
+Mutant 108 brings the node of ``u_slice_1`` out of a ring reset in the phase of the high data byte,
+so the node finishes the packet it took last. After a write it writes zero to the same register,
+and after a read it drives the two data bytes onto the idle ring. The ring_reset run makes
+``u_slice_1`` take the last packet before each of its three ring resets: a whole write before the
+first, a read before the second and a write cut after its address byte by the third. The read-back
+of 0xFFFF fails after the writes, and ring_out fails against the cycle model after the read.
+
+Mutants 2 and 24 load the output register of a slice in cycles without a beat. The top takes the
+slices' outputs only in the cycle after a beat of its shadow of their overflow queue, which has a
+beat exactly when each slice has one, and each extra load is overwritten by the next beat before
+the top takes it. The ports never differ, and only the power of the gated register changes.
+
+Mutant 7 lets one more lookup issue in the cycle after the first write into an empty overflow
+queue. The lookup joins the queue behind the others, so order, data and every ready rule still
+hold. One refused grant in a stream then queues six lookups and costs six idle granted cycles
+before them, where this revision gives five and five. The Latency section gives about five idle
+cycles and no figure for the queue, so the bench accepts both. The specification should state the
+edge from which a lookup that was not granted stops the issue of others, or the exact number of
+lookups that one refused grant queues.
+
+Mutant 90 makes the lane-mask copies of ``u_slice_3`` take and leave a ring reset two ``clk``
+cycles later in test mode. The copies still take their reset values within four ``clk`` cycles of
+edge m0+1, and a lookup near a change of the enables may use either set, so no lookup can show the
+difference. The ready outputs and ring_out do not depend on this synchronizer, so a run with
+``test_mode`` high would not see it either. The Test section would have to state when the copies
+take and leave the ring reset in test mode, and which lookups then use the reset values.
+
+Mutant 97 copies the snapshot of ``u_slice_1``'s disabled_hits in every ``ring_clk`` cycle without
+waiting for the acknowledge. The snapshot changes only at ``clk`` edges a few nanoseconds after
+each request, so every copy is still one whole value, and it is younger than the handshake gives.
+The mutant only removes the protection against sampling the snapshot while it changes, which a
+simulation without delays cannot show.
+
+Mutant 101 reloads the ``clk`` copy of opq_threshold in every cycle while the write toggle is high.
+After an even number of writes the new value then reaches the copy at the first ``clk`` edge after
+the node takes the second data byte, where this revision takes the third. Both lie within the four
+edges that the specification allows, and a write of an unchanged value changes nothing in either
+design.
+
+Mutant 110 never resets the ``clk`` side of ``u_slice_3``'s disabled_hits crossing. After a reset
+of both domains the first ring copy is then the snapshot taken before the reset (or unknown after
+power-up) instead of zero. That copy stands for only three ``ring_clk`` cycles after the ring side
+leaves reset, and so never after edge m1+4. The earliest packet that ``u_slice_3`` can take, with
+its header sampled at edge m1, reads the copy as it stands after edge m1+7.
 
 Not covered
 -----------

@@ -10,9 +10,19 @@ Run                           Stage reached WNS (ps)    TNS (ps) Hold (ps) Overf
 `slice-place-1`_, pins spread placement     +44.3       0        +31.6     78 edges   not run 12,728
 `slice-place-1`_, 125.28 wide placement     +43.1       0        +34.6     0          not run 12,687
 `slice-place-1`_, pins west   placement     +32.4       0        +31.4     0          not run 12,728
+`top_synth_1`_                synthesis     -102 est.   n/a      not timed not routed not run 92,446
+`top_place_1`_, kept          placement     +56.2       0        +22.7     5012 edges not run 93,900
+`top_place_1`_, budget view   placement     -236.4      -15,335  +22.7     4563 edges not run 93,900
+`slice-route-1`_, e4229c3     route         +12.9       0        +11.5 FF  0          0       21,247
+`slice-signoff-1`_, e4229c3   sign-off      +11.4 ext.  0        +11.4 FF  0          1       21,247
+top, 8f24810                  placement     +65.3       0        +23.6     not routed not run 93,900
 ============================= ============= =========== ======== ========= ========== ======= ==========
 
-No run has reached detailed routing, so none has a DRC count yet.
+The slice rows from e4229c3 come from that commit's flow run from a clean checkout at six threads, which reproduced the DEF of the sign-off run bit for bit. Their hold is at FF; the sign-off row is timed on extracted parasitics and counts KLayout DRC markers beyond a stock block's. The last row is the top placed from a clean checkout of 8f24810 with the routed slice's views. The top has not reached detailed routing.
 
 .. _slice-synth-1: slice-synth-1.rst
 .. _slice-place-1: slice-place-1.rst
+.. _top_synth_1: top_synth_1.rst
+.. _top_place_1: top_place_1.rst
+.. _slice-route-1: slice-route-1.rst
+.. _slice-signoff-1: slice-signoff-1.rst

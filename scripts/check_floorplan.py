@@ -184,9 +184,11 @@ def check_top(check, design, sizes, args):
             if found:
                 index = int(found[1]) % 1024 // 256
                 left = slices[index][3]
-                if pin[0] != "M5" or not left <= pin[1] <= left + sw:
+                # 1,024 pins two M5 tracks apart need about 120 um, so a quarter may reach into the channel beside its slice
+                if pin[0] != "M5" or not left - args.channel <= pin[1] <= left + sw + args.channel:
                     misplaced.append(name)
-        check.item("each slice's result pins on M5 above it", not misplaced, f"{len(misplaced)}, first {misplaced[:3]}")
+        check.item(f"each slice's result pins on M5 above it, or within {args.channel} um of it", not misplaced,
+                   f"{len(misplaced)}, first {misplaced[:3]}")
 
 
 def main():
@@ -199,6 +201,7 @@ def main():
     parser.add_argument("--height", type=float, default=194.4)
     parser.add_argument("--margin", type=float, default=1.08)
     parser.add_argument("--halo", type=float, default=0.5)
+    parser.add_argument("--channel", type=float, default=10.0)
     parser.add_argument("--utilization", type=float, nargs=2, default=[55.0, 75.0])
     args = parser.parse_args()
 

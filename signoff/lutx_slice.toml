@@ -66,3 +66,34 @@ input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# clock-domain crossings of the control ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_disabled_hits.acknowledge", "u_ring.u_disabled_hits.request", "u_ring.u_lane_mask_high.toggle", "u_ring.u_lane_mask_low.toggle"]
+reason = "update toggles of the lane-mask copies and the request and acknowledge of the counter loop, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring.u_disabled_hits.u_ring_rst_sync.stage1", "u_ring.u_ring_reset_sync.u_sync.stage1"]
+modes = ["func"]
+reason = "the ring reset is carried into clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["reset_n"]
+modes = ["func"]
+reason = "the slice's clk reset reaches the counter loop's ring side through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_lane_mask_low.ring_value", "u_ring.u_lane_mask_high.ring_value"]
+to = ["u_ring.u_lane_mask_low.clk_value", "u_ring.u_lane_mask_high.clk_value"]
+reason = "the ring register is held while the clk copy loads on the synchronized update toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_disabled_hits.snapshot"]
+to = ["u_ring.u_disabled_hits.ring_copy"]
+reason = "the clk snapshot is held from the acknowledge until the next request, and the ring copy loads on the synchronized acknowledge"
