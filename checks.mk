@@ -97,9 +97,9 @@ floorplan-check-self-test: $(SLICE)/place.def scripts/check_floorplan.py
 	! $(call floorplan_check,slice,$(SLICE)/place_planted.def)
 
 # negative slack and router violations, against the rows of signoff/pending
-flow-gate: $(SLICE)/route_summary.txt $(TOP)/place_summary.txt scripts/flow_gate.py
+flow-gate: $(SLICE)/route_summary.txt $(TOP)/route_summary.txt scripts/flow_gate.py
 	$(PYTHON) scripts/flow_gate.py lutx_slice $(SLICE)/route_summary.txt --drc $(SLICE)/route_drc.rpt
-	$(PYTHON) scripts/flow_gate.py lutx_top $(TOP)/place_summary.txt
+	$(PYTHON) scripts/flow_gate.py lutx_top $(TOP)/route_summary.txt --drc $(TOP)/route_drc.rpt
 	! $(PYTHON) scripts/flow_gate.py lutx_slice $(SLICE)/route_global_summary.txt --pending /dev/null > /dev/null
 
 # test command of CI
@@ -114,7 +114,7 @@ ci-function:
 
 ci-layout:
 	$(MAKE) --no-print-directory slice slice-route slice-gds slice-views
-	$(MAKE) --no-print-directory top
+	$(MAKE) --no-print-directory top top-route top-gds
 	$(SIGNOFF) run signoff/lutx_slice.toml --early $(SLICE)/place.def --out $(CI_OUT)/slice_early
 	$(SIGNOFF) run signoff/lutx_top.toml --early $(TOP)/place.def --out $(CI_OUT)/top_early
 	$(SIGNOFF) run signoff/lutx_slice.toml --only placement,macros,grid,routing --out $(CI_OUT)/slice_layout

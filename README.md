@@ -4,13 +4,15 @@ Dziggetai-LUTX is the table-lookup vector expansion pipe of a server CPU's matri
 
 ![Placement of lutx_top with its four slices](runs/lutx_top_place.png)
 
-**The design is not signed off.** The slice is routed and has had a whole sign-off run, which fails on the items listed in `signoff/pending`. The top is placed and has reached repair on global routes, but it is not yet detail-routed, so neither its whole sign-off nor flat timing across both levels has run. RTL freeze has not been declared.
+**The design is not signed off.** Both levels are routed with no router violation. The slice has had a whole sign-off run, which fails on the items listed in `signoff/pending`. The top's whole sign-off and flat timing across both levels have not run yet, and RTL freeze has not been declared.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | clk, setup at SS, slice | 740 ps, 25 ps uncertainty, 5% OCV | +11.4 ps, extracted | sign-off of the slice, e4229c3 |
 | clk, hold at FF, slice | 8 ps uncertainty | +11.4 ps, extracted | sign-off of the slice, e4229c3 |
-| clk, setup at SS, top | as above | +65.3 ps placed; +2.1 ps after repair on global routes | `top_route_1`, 8f24810 |
+| clk, setup at SS, top | as above | +65.3 ps placed, +35.5 ps routed (the flow's own extraction) | clean checkout of 8f24810 |
+| clk, hold at FF, top | 8 ps uncertainty | +7.5 ps routed (the flow's own extraction) | clean checkout of 8f24810 |
+| router violations, top | none | 0 | clean checkout of 8f24810 |
 | flat timing across both levels | SS and FF | not run | |
 | throughput | 4,096 result bits per cycle (goal at least 2,048) | 4,096 | bench `workload`, c9ea3d2 |
 | latency | 6 cycles, operand port to result port register | 6, checked on every uncontended beat | bench, c9ea3d2 |
@@ -42,9 +44,8 @@ The sign-off of the slice ran on the layout that commit e4229c3 builds; its figu
 The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, KLayout, Verilator, Python 3, and the synthesis, layout, simulation and equivalence tools that `tools/` names. The installed sign-off command, `signoff`, judges every level, and only its SIGNOFF PASS counts as signed off. Results repeat exactly at a fixed thread count, and every figure here was made with `THREADS=6`, the default.
 
     make slice slice-route slice-gds slice-views   # slice to GDS and timing views
-    make top                                        # top to placement
-    make top-route                                  # top clock tree and routing (not yet in CI)
+    make top top-route top-gds                      # top to routed GDS
     make slice-signoff                              # whole sign-off of the slice, about an hour
     make ci                                         # the test command that CI runs
 
-`make ci` runs the function checks of both levels (lock, design, bench, and mutants at the top) beside the flow through the routed slice and the placed top, the early checks of both levels, the layout checks of the routed slice, the floorplan, slack and router gates against `signoff/pending`, and the equivalence proofs of both levels' last netlists against the RTL.
+`make ci` runs the function checks of both levels (lock, design, bench, and mutants at the top) beside the flow through both routed levels and their GDS, the early checks of both levels, the layout checks of the routed slice, the floorplan, slack and router gates against `signoff/pending`, and the equivalence proofs of the routed slice and the placed top against the RTL (the routed top's proof is an open item).
