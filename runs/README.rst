@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at full size. Slack is at SS with OCV and uncertainty, before the clock tree, so hold is by ideal clocks. Overflow is that of a trial global route on the placed database, and area is that of all cells, taps and macros. The records explain the runs that decided something.
+Each row is one run of the flow at full size. Slack is at SS with OCV and uncertainty. Placement rows are before the clock tree, so their hold is by ideal clocks; routed rows give hold at FF. Overflow is that of a trial global route on the placed database, and area is that of all cells, taps and macros. The records explain the runs that decided something.
 
 ============================= ============= =========== ======== ========= ========== ======= ==========
 Run                           Stage reached WNS (ps)    TNS (ps) Hold (ps) Overflow   DRC     Area (um2)
@@ -13,14 +13,19 @@ Run                           Stage reached WNS (ps)    TNS (ps) Hold (ps) Overf
 `top_synth_1`_                synthesis     -102 est.   n/a      not timed not routed not run 92,446
 `top_place_1`_, kept          placement     +56.2       0        +22.7     5012 edges not run 93,900
 `top_place_1`_, budget view   placement     -236.4      -15,335  +22.7     4563 edges not run 93,900
-`slice-route-1`_, e4229c3     route         +12.9       0        +11.5 FF  0          0       21,247
-`slice-signoff-1`_, e4229c3   sign-off      +11.4 ext.  0        +11.4 FF  0          1       21,247
+`slice-cts-1`_, first tree    clock tree    -2.9        -5.5     +7.0 FF   not routed not run 13,532
+`slice-cts-1`_, kept          clock tree    +9.8        0        +10.0 FF  not routed not run 12,852
+`slice-route-1`_, func only   route         +20.1       0        +9.8 FF   0          0       13,078
+`slice-route-1`_, M2 floor    route         +10.3       0        +10.6 FF  0          0       13,058
+`slice-signoff-1`_, M2 floor  sign-off      +10.5 ext.  0        +10.5 FF  0          0       13,058
+`slice-route-1`_, e4229c3     route         +12.9       0        +11.5 FF  0          0       13,058
+`slice-signoff-1`_, e4229c3   sign-off      +11.4 ext.  0        +11.4 FF  0          1       13,058
 top, 8f24810                  placement     +65.3       0        +23.6     not routed not run 93,900
 top, 8f24810                  route         +35.5       0        +7.5 FF   0          0       95,046
 `top_route_1`_, stand-in      placement     +61.5       0        +22.0     0          not run 93,900
 `top_route_1`_, T3 rebuffered global route  +0.8 tree   0        +9.9 FF   651 edges  not run 96,408
 `top_route_1`_, noise cures   global route  +8.7 tree   0        +9.9 FF   134 edges  not run 96,842
-`top_route_1`_, kept          route         +10.5 ext.  0        +7.7 FF   0          0       95,104
+`top_route_1`_, kept          route         +15.9 ext.  0        +8.7 FF   0          0       95,249
 ============================= ============= =========== ======== ========= ========== ======= ==========
 
 The slice rows from e4229c3 come from that commit's flow run from a clean checkout at six threads, which reproduced the DEF of the sign-off run bit for bit. Their hold is at FF; the sign-off row is timed on extracted parasitics and counts KLayout DRC markers beyond a stock block's. The two rows of 8f24810 are the top placed and routed from a clean checkout of that commit with the routed slice's views, the routed slack by the flow's own extraction; the top's whole sign-off has not run. The ``top_route_1`` rows below it were run on copies of the slice's views; the two that stopped at global routing give the slack after the clock tree and the overflow of the route that failed, and the kept run gives the slack on extracted wires.
@@ -32,3 +37,4 @@ The slice rows from e4229c3 come from that commit's flow run from a clean checko
 .. _slice-route-1: slice-route-1.rst
 .. _slice-signoff-1: slice-signoff-1.rst
 .. _top_route_1: top_route_1.rst
+.. _slice-cts-1: slice-cts-1.rst
