@@ -154,7 +154,7 @@ $(SLICE)/%.def: export SDC_FILE := $(SLICE_SDC)
 $(SLICE)/%.def: export SHIFT_SDC_FILE := constraints/lutx_slice.shift.sdc
 $(SLICE)/%.def: export DONT_USE := $(PNR_DONT_USE)
 $(SLICE)/%.def: export STAGE_DIR := $(SLICE)
-.PHONY: slice-stitch slice-cts slice-route slice-gds slice-views slice-signoff
+.PHONY: slice-stitch slice-cts slice-route slice-gds slice-views slice-chains slice-signoff
 
 slice-stitch: $(SLICE)/stitch.odb
 slice-cts: $(SLICE)/cts.odb
@@ -162,7 +162,13 @@ slice-route: $(SLICE)/final.odb
 slice-gds: $(SLICE)/final.gds
 slice-views: $(SLICE)/views/lutx_slice.lef $(foreach corner,ss tt ff,$(SLICE)/views/lutx_slice_$(corner).lib)
 
-# the whole sign-off of the routed slice, which takes about an hour
+# the scan chains of the routed slice, held against chains.tsv
+slice-chains: $(SLICE)/final.odb $(SLICE)/chains.tsv flow/common/check_chains.tcl
+	INPUT_DB=$(SLICE)/final.odb CHAINS_FILE=$(SLICE)/chains.tsv \
+	    $(call PNR_RUN,flow/common/check_chains.tcl,$(SLICE)/chains.log)
+	@tail -1 $(SLICE)/chains.log
+
+# the whole sign-off of the routed slice, which takes 40 to 60 minutes
 slice-signoff: $(SLICE)/final.def $(SLICE)/final.gds $(SLICE)/synth.v
 	$(SIGNOFF) run signoff/lutx_slice.toml --out $(BUILD)/signoff_slice
 

@@ -25,7 +25,7 @@ top, 8f24810                  route         +35.5       0        +7.5 FF   0    
 `top_route_1`_, stand-in      placement     +61.5       0        +22.0     0          not run 93,900
 `top_route_1`_, T3 rebuffered global route  +0.8 tree   0        +9.9 FF   651 edges  not run 96,408
 `top_route_1`_, noise cures   global route  +8.7 tree   0        +9.9 FF   134 edges  not run 96,842
-`top_route_1`_, kept          route         +15.9 ext.  0        +8.7 FF   0          0       95,249
+`top_route_1`_, kept          route         +14.6 ext.  0        +4.9 FF   0          0       95,043
 ============================= ============= =========== ======== ========= ========== ======= ==========
 
 The slice rows from e4229c3 come from that commit's flow run from a clean checkout at six threads, which reproduced the DEF of the sign-off run bit for bit. Their hold is at FF; the sign-off row is timed on extracted parasitics and counts KLayout DRC markers beyond a stock block's. The two rows of 8f24810 are the top placed and routed from a clean checkout of that commit with the routed slice's views, the routed slack by the flow's own extraction; the top's whole sign-off has not run. The ``top_route_1`` rows below it were run on copies of the slice's views; the two that stopped at global routing give the slack after the clock tree and the overflow of the route that failed, and the kept run gives the slack on extracted wires.

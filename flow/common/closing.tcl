@@ -23,27 +23,19 @@ proc detach_clock_pins {master pin} {
     return $pairs
 }
 
-# Nets of the built tree that are reached from the root through buffers alone, with the
-# registers that they clock directly.
+# Nets of the built tree that are reached from the root through buffers alone.
 proc free_tree_nets {root} {
     set found {}
     set queue [list $root]
     while {[llength $queue]} {
         set queue [lassign $queue net]
-        set registers 0
+        lappend found $net
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match BUF* $master]} {
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
                 lappend queue [[$inst findITerm Y] getNet]
-            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
-                incr registers
             }
         }
-        lappend found [list $net $registers]
     }
     return $found
 }
@@ -111,8 +103,7 @@ proc attach_clock_pins {pairs clock share buffer reach} {
         lassign $pair iterm root
         lassign [$iterm getAvgXY] found x y
         set best ""
-        foreach entry [free_tree_nets $root] {
-            set net [lindex $entry 0]
+        foreach net [free_tree_nets $root] {
             foreach candidate [$net getITerms] {
                 if {![$candidate isOutputSignal]} {
                     continue
@@ -149,8 +140,8 @@ proc attach_clock_pins {pairs clock share buffer reach} {
     }
 }
 
-# Slack of both corners, clock latency and skew, and the paths behind them, as files beside the
-# stage's database.
+# Slack of both modes at both corners, the spread of the registers' clock latency and the paths
+# behind them, as files beside the stage's database.
 proc report_corners {name} {
     set base [file join $::env(STAGE_DIR) $name]
     report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > ${base}_setup.txt

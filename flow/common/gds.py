@@ -22,8 +22,11 @@ top = tops[0]
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+# A partition's layout holds the kit's cells again, which would otherwise be added a second time.
+read_options = pya.LoadLayoutOptions()
+read_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for path in gds_files.split():
-    layout.read(path)
+    layout.read(path, read_options)
 
 for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():

@@ -209,14 +209,15 @@ proc stitch_chain {index members in_port out_port lockup_master} {
         $input disconnect
         $input connect $previous_net
         remove_idle_ties $old_net
-    } else {
+    } elseif {$driver eq "" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
         if {$driver ne ""} {
-            $driver disconnect
-            remove_idle_ties $out_net
+            odb::dbInst_destroy [$driver getInst]
         }
         set buffer [port_buffer "scan_output_$index" $out_bterm]
         [$buffer findITerm A] connect $previous_net
         [$buffer findITerm Y] connect $out_net
+    } else {
+        error "stitch: $out_port is driven by [[$driver getInst] getName], neither a buffer nor a tie"
     }
     lappend rows [list $index $position $out_port port "" "" $inverted]
     return [list $rows $latches]

@@ -20,7 +20,7 @@ report_cts -out_file [file join $::env(STAGE_DIR) cts_tree.txt]
 estimate_parasitics -placement
 report_corners cts_tree
 
-# repair at both corners
+# repair of both modes at both corners
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10

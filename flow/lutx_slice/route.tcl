@@ -20,7 +20,9 @@ puts "antenna violations on global routes: [check_antennas -report_file ${base}_
 write_db ${base}_global.odb
 
 # detailed route
-set route_args {-bottom_routing_layer M1 -top_routing_layer M6}
+# M1 is left to the cells' own pins, because router wire on M1 beside a cell's V0 breaks the
+# deck's rule that V0 and M1 have the same width.
+set route_args {-bottom_routing_layer M2 -top_routing_layer M6}
 detailed_route -output_drc ${base}_drc.rpt {*}$route_args
 
 # Global routes read setup about 25 ps worse than extraction, so repair there stops short of

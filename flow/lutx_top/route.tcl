@@ -37,6 +37,10 @@ global_connect
 check_placement -verbose
 puts "wiring faults: [check_wiring]"
 
+# every chain still runs as stitched, through the repairs' buffers
+source [file join [file dirname [info script]] chains.tcl]
+puts "scan stages in order: [check_chains [file join $::env(STAGE_DIR) chains.tsv]]"
+
 # the DEF is written before extraction, which drops the router's patches
 write_stage
 write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} [file rootname $::env(OUTPUT_DB)].v

@@ -30,6 +30,10 @@ set_dont_use $::env(DONT_USE)
 # strip on global routes, which then no longer routed.
 set_signoff_parts -noise_cures 0
 
+# Every port keeps its buffer, which sign-off asks for. Setup repair took out the buffer of
+# rf_opd_valid, on the worst path of the top, when it was left free to.
+set_opt_config -keep_port_buffers 1
+
 source flow/common/reports.tcl
 
 set block [ord::get_db_block]

@@ -127,7 +127,8 @@ $(TOP)/cts.odb $(TOP)/cts.def &: $(TOP)/cts.stamp
 	@cat $(TOP)/cts_summary.txt
 
 # global and detailed route, fill, and timing on extracted wires
-$(TOP)/route.stamp: $(TOP)/cts.odb $(TOP_CLOSING_FLOW) $(TOP_FLOW)/route.tcl $(TOP_SDC_PARTS) $(TOP_FAST_LIBS) FORCE
+$(TOP)/route.stamp: $(TOP)/cts.odb $(TOP)/chains.tsv $(TOP_CLOSING_FLOW) $(TOP_FLOW)/route.tcl $(TOP_FLOW)/chains.tcl \
+    $(TOP_SDC_PARTS) $(TOP_FAST_LIBS) FORCE
 	$(call stamp,$(PNR_VERSION) dont_use=$(PNR_DONT_USE))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/route.stamp
