@@ -1,4 +1,4 @@
-.PHONY: slice-equiv top-equiv slice-equiv-self-test
+.PHONY: slice-equiv slice-equiv-self-test top-equiv top-equiv-self-test top-equiv-placed
 
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 
@@ -11,6 +11,16 @@ EQUIV_NETLIST = printf 'read_db %s\nwrite_verilog -remove_cells {%s} %s\n' $(1) 
 # both the reference and the copy of the netlist.
 EQUIV_SCAN_OFF = sed -e '/^    scan_out,$$/d' -e 's/^ output \(\[[0-9:]*\] \)\{0,1\}scan_out;$$/ wire \1scan_out;/' $(1) > $(2) \
     && ! grep -q -x '    scan_out,' $(2) && ! grep -q -E '^ output (\[[0-9:]*\] )?scan_out;' $(2)
+
+# Every scan flop of a stitched netlist must have its scan input connected. The checker would
+# refuse an open one anyway, and this names it first.
+EQUIV_SCAN_LINKED = perl -0777 -ne ' \
+    my $$cells = () = /^ SDF\w+ /mg; my $$seen = 0; my @open; \
+    while (/^ SDF\w+ +(\S+) +\(([^;]*)\);$$/mg) { $$seen++; push @open, $$1 unless $$2 =~ /\.SI\((?!\s*\))/ } \
+    die "no scan flops in $(1)\n" unless $$cells; \
+    die "read $$seen of $$cells scan flops in $(1)\n" unless $$seen == $$cells; \
+    die scalar(@open) . " scan inputs open in $(1), such as $$open[0]\n" if @open; \
+    print "scan flops, each with its scan input connected: $$seen\n"' $(1)
 
 # $(call EQUIV_REF,TOP,OUTPUT,LOG,OPTIONS,FILES)
 EQUIV_REF = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out $(4) --threads $(THREADS) \
@@ -31,21 +41,36 @@ equiv_job = { cat tools/equiv/$(1).yaml; \
 # folder with its inputs in in/. Only exit 0 passes, and an undecided proof (2) fails.
 EQUIV_RUN = ( cd "$$(realpath $(1))" && $(EQUIV) --config $(2) > $(3).out 2>&1 )
 
+# $(call equiv_verdict,FOLDER,TARGET)
+equiv_verdict = $(call EQUIV_RUN,$(1),job.yaml,report) || { tail -5 $(1)/report.out; exit 1; }; \
+    grep -h 'Verdict:' $(1)/report.out | sed 's/^.*Verdict: //' > $(2); \
+    grep -q '^EQUIVALENT (exit 0)' $(2) || { echo "no verdict of equivalence in $(1)/report.out"; exit 1; }; \
+    cat $(2)
+
+# $(call equiv_planted_verdict,FOLDER,OUTPUT PORT,TARGET): exit 1 and a difference at the port
+equiv_planted_verdict = $(call EQUIV_RUN,$(1),planted.yaml,planted); status=$$?; \
+    if [ $$status -ne 1 ]; then tail -5 $(1)/planted.out; echo "self-test: exit $$status where a difference (1) was due"; exit 1; fi; \
+    grep -h -E 'Found difference for|Verdict:' $(1)/planted.out | sed 's/^.*\] //' > $(3); \
+    grep -q -x -F 'Found difference for PO: $(2) (index 0)' $(3) || { echo "self-test: no difference at $(2)"; exit 1; }; \
+    cat $(3)
+
 # slice
 SLICE_EQUIV ?= $(SLICE)/equiv
+SLICE_EQUIV_DB ?= $(SLICE)/final.odb
 SLICE_EQUIV_NETLIST ?= $(SLICE_EQUIV)/layout.v
 
 slice-equiv: $(SLICE_EQUIV)/verdict.txt
 slice-equiv-self-test: $(SLICE_EQUIV)/planted_verdict.txt
 
-$(SLICE_EQUIV)/equiv.stamp: $(SLICE_RTL) $(SLICE)/final.odb $(SLOW_LIBS) tools/equiv.mk tools/equiv/lutx_slice.yaml FORCE
-	$(call stamp,$(EQUIV_VERSION) $(SYNTH_VERSION) $(PNR_VERSION) threads=$(THREADS))
+$(SLICE_EQUIV)/equiv.stamp: $(SLICE_RTL) $(SLICE_EQUIV_DB) $(SLOW_LIBS) tools/equiv.mk tools/equiv/lutx_slice.yaml FORCE
+	$(call stamp,$(EQUIV_VERSION) $(SYNTH_VERSION) $(PNR_VERSION) threads=$(THREADS) layout=$(SLICE_EQUIV_DB))
 
 $(SLICE_EQUIV)/layout.v: $(SLICE_EQUIV)/equiv.stamp
-	$(call EQUIV_NETLIST,$(SLICE)/final.odb,$@,$(SLICE_EQUIV)/layout.log)
+	$(call EQUIV_NETLIST,$(SLICE_EQUIV_DB),$@,$(SLICE_EQUIV)/layout.log)
 
 $(SLICE_EQUIV)/in/netlist.v: $(SLICE_EQUIV_NETLIST)
 	mkdir -p $(@D)
+	$(call EQUIV_SCAN_LINKED,$<)
 	$(call EQUIV_SCAN_OFF,$<,$@)
 
 $(SLICE_EQUIV)/in/reference.v: $(SLICE_EQUIV)/equiv.stamp
@@ -56,9 +81,7 @@ $(SLICE_EQUIV)/job.yaml: $(SLICE_EQUIV)/equiv.stamp
 	$(call equiv_job,lutx_slice,netlist.v,report,$(SLICE)/synth_stages) > $@
 
 $(SLICE_EQUIV)/verdict.txt: $(SLICE_EQUIV)/in/netlist.v $(SLICE_EQUIV)/in/reference.v $(SLICE_EQUIV)/job.yaml
-	$(call EQUIV_RUN,$(SLICE_EQUIV),job.yaml,report) || { tail -5 $(SLICE_EQUIV)/report.out; exit 1; }
-	grep -h 'Verdict:' $(SLICE_EQUIV)/report.out | sed 's/^.*Verdict: //' > $@
-	@cat $@
+	$(call equiv_verdict,$(SLICE_EQUIV),$@)
 
 # self-test: the buffer of rs_valid is fed a constant, and the proof must find the difference
 $(SLICE_EQUIV)/in/planted.v: $(SLICE_EQUIV)/in/netlist.v
@@ -69,47 +92,95 @@ $(SLICE_EQUIV)/planted.yaml: $(SLICE_EQUIV)/equiv.stamp
 	$(call equiv_job,lutx_slice,planted.v,planted,$(SLICE)/synth_stages) > $@
 
 $(SLICE_EQUIV)/planted_verdict.txt: $(SLICE_EQUIV)/in/planted.v $(SLICE_EQUIV)/in/reference.v $(SLICE_EQUIV)/planted.yaml
-	$(call EQUIV_RUN,$(SLICE_EQUIV),planted.yaml,planted); status=$$?; \
-	    if [ $$status -ne 1 ]; then tail -5 $(SLICE_EQUIV)/planted.out; echo "self-test: exit $$status where a difference (1) was due"; exit 1; fi
-	grep -h -E 'Found difference for|Verdict:' $(SLICE_EQUIV)/planted.out | sed 's/^.*\] //' > $@
-	@cat $@
+	$(call equiv_planted_verdict,$(SLICE_EQUIV),rs_valid,$@)
 
-# top, with the slices as boxes declared by their RTL
+# top, routed, with the slices as boxes declared by their RTL
 TOP_EQUIV ?= $(TOP)/equiv
-TOP_EQUIV_DB ?= $(TOP)/place.odb
+TOP_EQUIV_DB ?= $(TOP)/final.odb
 TOP_EQUIV_NETLIST ?= $(TOP_EQUIV)/layout.v
 TOP_EQUIV_RTL := $(TOP_RTL) rtl/lutx_slice.sv
+TOP_EQUIV_TIE_SCAN ?= no
 
 top-equiv: $(TOP_EQUIV)/verdict.txt
+top-equiv-self-test: $(TOP_EQUIV)/planted_verdict.txt
+
+# the placed top, whose flops are not stitched yet, in a folder of its own
+TOP_EQUIV_PLACED ?= $(TOP)/equiv_placed
+TOP_EQUIV_PLACED_DB ?= $(TOP)/place.odb
+
+top-equiv-placed:
+	$(MAKE) --no-print-directory top-equiv TOP_EQUIV=$(TOP_EQUIV_PLACED) TOP_EQUIV_DB=$(TOP_EQUIV_PLACED_DB) TOP_EQUIV_TIE_SCAN=yes
 
 $(TOP_EQUIV)/equiv.stamp: $(TOP_EQUIV_RTL) $(TOP_EQUIV_DB) $(SLOW_LIBS) tools/equiv.mk tools/equiv/lutx_top.yaml FORCE
-	$(call stamp,$(EQUIV_VERSION) $(SYNTH_VERSION) $(PNR_VERSION) threads=$(THREADS) layout=$(TOP_EQUIV_DB))
+	$(call stamp,$(EQUIV_VERSION) $(SYNTH_VERSION) $(PNR_VERSION) threads=$(THREADS) layout=$(TOP_EQUIV_DB) \
+	    tie_scan=$(TOP_EQUIV_TIE_SCAN))
 
 $(TOP_EQUIV)/layout.v: $(TOP_EQUIV)/equiv.stamp
 	$(call EQUIV_NETLIST,$(TOP_EQUIV_DB),$@,$(TOP_EQUIV)/layout.log)
 
-# The checker refuses an open pin, and the top's chains are not stitched yet, so open scan
-# inputs are tied low in the copy. They are read only while scan_en is high.
-TIE_OPEN_SCAN = s/^( SDFH\w+ [^;]*?)\)\);$$/$$1 =~ m{\.SI\(} ? "$$1));" : do { $$tied++; "$$1),\n    .SI(1\x27b0));" }/gme; \
-    print STDERR "open scan inputs tied low: ", $$tied // 0, "\n"
+# Before stitching the checker would refuse the open scan inputs, so the placed top ties them
+# low. They are read only while scan_en is high.
+EQUIV_TIE_SCAN = perl -0777 -pe ' \
+    s/^( SDF\w+ [^;]*?)\)\);$$/my $$cell = $$1; $$cell =~ m{\.SI\(} ? "$$cell));" : do { $$tied++; "$$cell),\n    .SI(1\x27b0));" }/gme; \
+    END { print STDERR "open scan inputs tied low: ", $$tied // 0, "\n" }' $(1) > $(2)
 
-$(TOP_EQUIV)/in/netlist.v: $(TOP_EQUIV_NETLIST)
+$(TOP_EQUIV)/in/netlist.v: $(TOP_EQUIV_NETLIST) $(TOP_EQUIV)/equiv.stamp
 	mkdir -p $(@D)
-	$(call EQUIV_SCAN_OFF,$<,$@.scan)
-	perl -0pe '$(TIE_OPEN_SCAN)' $@.scan > $@ 2> $(TOP_EQUIV)/netlist.log
-	@cat $(TOP_EQUIV)/netlist.log
-	rm -f $@.scan
+ifeq ($(TOP_EQUIV_TIE_SCAN),yes)
+	$(call EQUIV_TIE_SCAN,$<,$@.tied)
+	$(call EQUIV_SCAN_LINKED,$@.tied)
+	$(call EQUIV_SLICE_SCAN_IN_OFF,$@.tied,$@.slices)
+	rm -f $@.tied
+else
+	$(call EQUIV_SCAN_LINKED,$<)
+	$(call EQUIV_SLICE_SCAN_IN_OFF,$<,$@.slices)
+endif
+	$(call EQUIV_SCAN_OFF,$@.slices,$@)
+	rm -f $@.slices
 
-$(TOP_EQUIV)/in/reference.v: $(TOP_EQUIV)/equiv.stamp
-	mkdir -p $(@D)
-	$(call EQUIV_REF,lutx_top,$@,$(TOP_EQUIV)/reference.log,--blackbox lutx_slice,$(TOP_EQUIV_RTL))
+# The RTL feeds each slice's scan_in from the top's scan_in or from the slice to its west, and
+# the stitched chains feed it from the top's ports and flops. So scan_in is taken off the slice
+# box and off its instances in both designs, while scan_out stays on the box as a free value of
+# both. This hides no functional difference. The slice reads scan_in only through the scan
+# inputs of its flops, which scan_en selects, and its own proof finds it equal to its RTL, which
+# never reads scan_in, while scan_en is low. The top's proof holds scan_en low as well and still
+# compares the slices' scan_en pins, so it waits for the slice's verdict.
+
+# $(call EQUIV_SLICE_SCAN_IN_OFF,INPUT,OUTPUT)
+# The instances are found after a newline, because ^ under /m took perl minutes on the routed top.
+EQUIV_SLICE_SCAN_IN_OFF = perl -0777 -pe ' \
+    my $$slices = () = /\n *lutx_slice +\S+ +\(/g; \
+    my $$taken = s/(\n *lutx_slice +\S+ +\((?:(?!\);).)*?)\.scan_in\([^()]*\),\s*/$$1/gs; \
+    die "scan_in taken off $$taken of $$slices slices in $(1)\n" unless $$slices && $$taken == $$slices' $(1) > $(2)
+
+# $(call EQUIV_BOX_SCAN_IN_OFF,INPUT,OUTPUT)
+EQUIV_BOX_SCAN_IN_OFF = perl -0777 -pe ' \
+    s/^(module lutx_slice\([^)]*?)\bscan_in, /$$1/m or die "no scan_in in the ports of lutx_slice\n"; \
+    s/^\s*input \[16:0\] scan_in;\n//m or die "no declaration of scan_in in lutx_slice\n"; \
+    die "scan_in left in $(1)\n" if /\bscan_in\b/' $(1) > $(2)
+
+$(TOP_EQUIV)/in/reference.v $(TOP_EQUIV)/in/reference.v.boxes &: $(TOP_EQUIV)/equiv.stamp
+	mkdir -p $(TOP_EQUIV)/rtl $(TOP_EQUIV)/in
+	$(call EQUIV_REF,lutx_top,$(TOP_EQUIV)/rtl/reference.v,$(TOP_EQUIV)/reference.log,--blackbox lutx_slice,$(TOP_EQUIV_RTL))
+	$(call EQUIV_SLICE_SCAN_IN_OFF,$(TOP_EQUIV)/rtl/reference.v,$(TOP_EQUIV)/in/reference.v)
+	$(call EQUIV_BOX_SCAN_IN_OFF,$(TOP_EQUIV)/rtl/reference.v.boxes,$(TOP_EQUIV)/in/reference.v.boxes)
 
 # No hints: the top's synthesis stages hold the slices as cells of their timing view, which
 # the checker can't read beside the slices declared by their RTL.
 $(TOP_EQUIV)/job.yaml: $(TOP_EQUIV)/equiv.stamp
 	$(call equiv_job,lutx_top,netlist.v,report) > $@
 
-$(TOP_EQUIV)/verdict.txt: $(TOP_EQUIV)/in/netlist.v $(TOP_EQUIV)/in/reference.v $(TOP_EQUIV)/job.yaml
-	$(call EQUIV_RUN,$(TOP_EQUIV),job.yaml,report) || { tail -5 $(TOP_EQUIV)/report.out; exit 1; }
-	grep -h 'Verdict:' $(TOP_EQUIV)/report.out | sed 's/^.*Verdict: //' > $@
-	@cat $@
+$(TOP_EQUIV)/verdict.txt: $(TOP_EQUIV)/in/netlist.v $(TOP_EQUIV)/in/reference.v $(TOP_EQUIV)/job.yaml \
+    $(SLICE_EQUIV)/verdict.txt
+	$(call equiv_verdict,$(TOP_EQUIV),$@)
+
+# self-test: the buffer of rf_res_valid is fed a constant, and the proof must find the difference
+$(TOP_EQUIV)/in/planted.v: $(TOP_EQUIV)/in/netlist.v
+	perl -0pe 's/\.A\([^()]*\)(,\s*\.Y\(rf_res_valid\)\))/.A(1\x27b0)$$1/ or die "no buffer drives rf_res_valid\n"' $< > $@
+	! cmp -s $< $@
+
+$(TOP_EQUIV)/planted.yaml: $(TOP_EQUIV)/equiv.stamp
+	$(call equiv_job,lutx_top,planted.v,planted) > $@
+
+$(TOP_EQUIV)/planted_verdict.txt: $(TOP_EQUIV)/in/planted.v $(TOP_EQUIV)/in/reference.v $(TOP_EQUIV)/planted.yaml
+	$(call equiv_planted_verdict,$(TOP_EQUIV),rf_res_valid,$@)
