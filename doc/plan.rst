@@ -94,7 +94,9 @@ The top die follows from the slice. Four slices in R0 with channels of 9.94 um a
 
 The sixteen operand-queue macros stand in one row along the top of the strip, the western eight mirrored so that every pin side faces the centre, with a pin channel on each side. Each bank's 64 operand bits enter on M7 directly above the bank, so an operand bit drops to its port register and its bank, and only one wire per bit travels to the centre. T1, the crossbar and the four T2 groups are held in the 64.8 um gap at the centre of the row, and T3 in a band along the tops of the slices, under each slice's own result pins on M5.
 
-Slices route on M1 to M6 and the top on M1 to M7. The power grid has M1 and M2 rails and M5 and M6 straps in the slices, whose supply pins are the M6 straps, and M7 over the whole die with M8 and M9 at the top, fed from bumps on M9. The static drop limit of 3% per rail is shared as 1.0% inside a slice and 2.0% from the bumps to the slice pins.
+Router wires run on M2 to M6 in the slices and on M2 to M7 at the top, and M1 holds only the cells' own shapes. A router wire on M1 beside a cell's V0 cut breaks the kit's rule that a V0 and the M1 around it are equally wide. The power grid has M1 and M2 rails and M5 and M6 straps in the slices, whose supply pins are the M6 straps, and M7 over the whole die with M8 and M9 at the top. The M9 straps are the top's supply pins. The static drop limit of 3% per rail is shared as 1.0% inside a slice and 2.0% from the bumps to the slice pins.
+
+The chip's bump map is not known to the block, so the drop analysis of the top assumes an array of 16 um bumps on a 40 um pitch over the whole die, centred on it, with VDD and VSS alternating as on a chessboard. Each rail then has a bump every 56.6 um on the diagonals. The feed points are three points on every M9 strap of the rail under each of its bumps (``make bump-sources`` writes them into ``signoff/lutx_top.bumps.toml``). The chip must give the block at least this density of bumps on each rail.
 
 Clocking
 --------

@@ -9,6 +9,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 from collections import defaultdict
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -361,7 +362,8 @@ class Design:
     def trace_back(self, path, net, follow):
         """Walks from a net back to an input port of the top. follow(cell, pin) gives the input
         pin to go on from and what to record, or None where the walk must stop. Returns the port
-        and the records in the order met from the port on."""
+        and the records in the order met from the port on, with a record ("in" or "out") for
+        every port of a block that the walk crosses."""
         records = []
         seen = set()
         module = self.module_at(path)
@@ -378,6 +380,7 @@ class Design:
             if driver[0] == "port":
                 if not path:
                     return driver[1], records[::-1]
+                records.append((f"{'/'.join(path)}/{driver[1]}", module, ("in", False)))
                 parent = self.module_at(path[:-1])
                 net = self.connection(parent, path[-1], driver[1])
                 path, module = path[:-1], parent
@@ -385,6 +388,7 @@ class Design:
             name, pin = driver
             cell = self.modules[module].instances[name].cell
             if cell in self.modules:
+                records.append((f"{'/'.join(path + (name,))}/{pin}", cell, ("out", False)))
                 path, module, net = path + (name,), cell, pin
                 continue
             step = follow(cell, pin)
@@ -478,6 +482,7 @@ class ChainResult:
     length: int = 0
     inverted: int = 0
     input_port: str = ""
+    blocks: list = field(default_factory=list)
     structure: list = field(default_factory=list)
     simulation: str = "not run"
     first_bad_cycle: int = -1
@@ -488,7 +493,132 @@ def port_bit(name):
     return (match[1], int(match[2])) if match else (name, None)
 
 
-def check_structure(design, chains, input_bus):
+@dataclass
+class Element:
+    name: str
+    cell: str
+    kind: str
+    inverted: int
+
+
+@dataclass
+class Visit:
+    path: tuple
+    cell: str
+    index: int
+    inverted: int
+    rows: list = field(default_factory=list)
+
+
+def kind_of(cell):
+    return "flop" if FLOP.match(cell) else "latch" if LATCH.match(cell) else "other"
+
+
+class Mismatch(Exception):
+    pass
+
+
+def compare_chain(design, result, rows, elements, block_chains, chained):
+    """Holds the rows of one chain to the elements traced in the netlist. A row inside a block
+    is named by its instance path, and the trace must enter and leave the block around it. A
+    row whose cell is a block stands for the block's whole part of the chain."""
+    at = 0
+    inside = []
+
+    def next_element(position, expected):
+        if at >= len(elements):
+            raise Mismatch(f"position {position}: {expected} lies beyond the traced end of the chain")
+        return elements[at]
+
+    def enter(path, position):
+        nonlocal at
+        element = next_element(position, f"the entry into {'/'.join(path)}")
+        holder, _, pin = element.name.rpartition("/")
+        if element.kind != "in" or holder != "/".join(path):
+            raise Mismatch(f"position {position}: the file enters {'/'.join(path)}, the netlist has {element.name}")
+        index = port_bit(pin)[1]
+        inside.append(Visit(path, design.module_at(path), index, element.inverted))
+        result.blocks.append(("/".join(path), index))
+        at += 1
+
+    def leave(position):
+        nonlocal at
+        visit = inside.pop()
+        name = "/".join(visit.path)
+        element = next_element(position, f"the exit from {name}")
+        holder, _, pin = element.name.rpartition("/")
+        if element.kind != "out" or holder != name:
+            raise Mismatch(f"position {position}: the file leaves {name}, the netlist goes on to {element.name}")
+        at += 1
+        block_rows = block_chains.get(visit.cell, {})
+        if visit.cell not in block_chains or not visit.rows:
+            return
+        if visit.index not in block_rows:
+            raise Mismatch(f"{name} is entered at chain {visit.index}, which the {visit.cell} chain file does not have")
+        own = block_rows[visit.index]
+        if pin != own[-1].instance:
+            raise Mismatch(f"{name} is left at {pin}, the {visit.cell} chain file gives {own[-1].instance}")
+        if len(visit.rows) != len(own) - 1:
+            raise Mismatch(f"{name}: {len(visit.rows)} rows, {len(own) - 1} in chain {visit.index} of the {visit.cell} chain file")
+        for row, block_row in zip(visit.rows, own):
+            if row.instance != f"{name}/{block_row.instance}" or kind_of(row.cell) != kind_of(block_row.cell) \
+                    or row.clock != block_row.clock or row.inverted != visit.inverted ^ block_row.inverted:
+                raise Mismatch(f"position {row.position}: {row.instance} differs from position {block_row.position} "
+                               f"of chain {visit.index} in the {visit.cell} chain file ({block_row.instance})")
+
+    for row in rows[:-1]:
+        if row.cell in design.modules:
+            path = tuple(row.instance.split("/"))
+            while inside and inside[-1].path != path[:len(inside[-1].path)]:
+                leave(row.position)
+            element = next_element(row.position, f"block {row.instance}")
+            if element.kind != "in" or element.name.rpartition("/")[0] != row.instance or element.inverted != row.inverted:
+                raise Mismatch(f"position {row.position}: block {row.instance} is not entered here as listed")
+            depth = len(inside)
+            enter(path, row.position)
+            while len(inside) > depth:
+                if at >= len(elements):
+                    raise Mismatch(f"position {row.position}: block {row.instance} is not left")
+                element = elements[at]
+                if element.kind == "in":
+                    enter(tuple(element.name.split("/")[:-1]), row.position)
+                elif element.kind == "out":
+                    leave(row.position)
+                else:
+                    result.length += element.kind == "flop"
+                    chained.setdefault(element.name, []).append(result.chain)
+                    at += 1
+            continue
+
+        path = tuple(row.instance.split("/")[:-1])
+        while inside and inside[-1].path != path[:len(inside[-1].path)]:
+            leave(row.position)
+        while len(inside) < len(path):
+            enter(path[:len(inside) + 1], row.position)
+        if inside:
+            inside[-1].rows.append(row)
+        element = next_element(row.position, row.instance)
+        if element.name != row.instance:
+            raise Mismatch(f"position {row.position}: the file has {row.instance}, the netlist {element.name}")
+        if element.kind != kind_of(row.cell):
+            raise Mismatch(f"position {row.position}: {element.name} is a {element.cell}, the file gives {row.cell}")
+        if element.inverted != row.inverted:
+            raise Mismatch(f"position {row.position}: {element.name} sees the chain inverted {element.inverted}, "
+                           f"the file {row.inverted}")
+        try:
+            clock = clock_of(design, element.name)
+        except CheckError as error:
+            raise Mismatch(f"position {row.position}: clock of {element.name} not traced: {error}")
+        if clock != row.clock:
+            raise Mismatch(f"position {row.position}: {element.name} is clocked by {clock}, the file gives {row.clock}")
+        at += 1
+    while inside:
+        leave(rows[-1].position)
+    if at < len(elements):
+        raise Mismatch(f"the netlist has {len(elements) - at} more elements, from {elements[at].name}")
+
+
+def check_structure(design, chains, input_bus, block_chains):
     """Traces each chain back from its scan output and holds the chain file to it."""
     results = []
     chained = {}
@@ -518,47 +648,15 @@ def check_structure(design, chains, input_bus):
         parity = 0
         for name, cell, (kind, inverts) in records:
             if kind != "inverter":
-                elements.append((name, cell, kind, parity))
+                elements.append(Element(name, cell, kind, parity))
             parity ^= inverts
-        at = 0
-        for row in rows[:-1]:
-            if row.cell in design.modules:
-                start = at
-                while at < len(elements) and elements[at][0].startswith(row.instance + "/"):
-                    result.length += elements[at][2] == "flop"
-                    chained.setdefault(elements[at][0], []).append(chain)
-                    at += 1
-                if at == start or elements[start][3] != row.inverted:
-                    result.structure.append(f"position {row.position}: block {row.instance} is not entered here as listed")
-                    break
-                continue
-            if at >= len(elements):
-                result.structure.append(f"position {row.position}: {row.instance} lies beyond the traced end of the chain")
-                break
-            name, cell, kind, inverted = elements[at]
-            if name != row.instance:
-                result.structure.append(f"position {row.position}: the file has {row.instance}, the netlist {name}")
-                break
-            if kind != ("flop" if FLOP.match(row.cell) else "latch" if LATCH.match(row.cell) else "other"):
-                result.structure.append(f"position {row.position}: {name} is a {cell}, the file gives {row.cell}")
-                break
-            if inverted != row.inverted:
-                result.structure.append(f"position {row.position}: {name} sees the chain inverted {inverted}, the file {row.inverted}")
-                break
-            try:
-                clock = clock_of(design, name)
-            except CheckError as error:
-                result.structure.append(f"position {row.position}: clock of {name} not traced: {error}")
-                break
-            if clock != row.clock:
-                result.structure.append(f"position {row.position}: {name} is clocked by {clock}, the file gives {row.clock}")
-                break
-            at += 1
-        else:
-            if at < len(elements):
-                result.structure.append(f"the netlist has {len(elements) - at} more elements, from {elements[at][0]}")
-            elif parity != port.inverted:
-                result.structure.append(f"{port.instance} sees the chain inverted {parity}, the file {port.inverted}")
+        try:
+            compare_chain(design, result, rows, elements, block_chains, chained)
+        except Mismatch as error:
+            result.structure.append(str(error))
+            continue
+        if parity != port.inverted:
+            result.structure.append(f"{port.instance} sees the chain inverted {parity}, the file {port.inverted}")
 
     # every flop of the design in exactly one chain
     problems = []
@@ -675,7 +773,9 @@ def simulate(args, design, results, work, models):
     cycles = max(result.length for result in results) + EXTRA_CYCLES
     bench, patterns = write_bench(design, work, results, clocks, args.hold, cycles, args.seed)
     files = list(models) + list(args.models) + list(args.netlist) + [bench]
+    started = time.monotonic()
     code, text, log = run_simulator(args.simulator, "scan_shift_tb", files, work, "simulation")
+    elapsed = time.monotonic() - started
     if code != 0 or "shift done" not in text:
         for result in results:
             result.simulation = "failed to run"
@@ -690,6 +790,7 @@ def simulate(args, design, results, work, models):
         offset = msb - index if index is not None else 0
         pattern = patterns[result.chain]
         bad = []
+        unknown = 0
         for cycle in range(result.length, cycles):
             bits = observed[bus].get(cycle)
             if bits is None or len(bits) != abs(msb - lsb) + 1:
@@ -697,67 +798,164 @@ def simulate(args, design, results, work, models):
             expected = str(pattern[cycle - result.length] ^ result.inverted)
             if bits[offset] != expected:
                 bad.append(cycle)
+                unknown += bits[offset] in "xz"
         if bad:
-            result.simulation = f"{len(bad)} of {cycles - result.length} bits wrong"
+            result.simulation = f"{len(bad)} of {cycles - result.length} bits wrong ({unknown} unknown)"
             result.first_bad_cycle = bad[0]
         else:
             result.simulation = f"{cycles - result.length} bits right"
+    return cycles, elapsed
 
 
 # report
 
-def check(args, netlist_paths, chain_path, work):
+@dataclass
+class Outcome:
+    results: list
+    problems: list
+    cycles: int = 0
+    seconds: float = 0.0
+
+
+def read_block_chains(entries):
+    """{cell: chains} of the blocks whose own chain files are given as CELL=FILE."""
+    blocks = {}
+    for entry in entries:
+        cell, separator, path = entry.partition("=")
+        if not separator or not cell or not path:
+            raise CheckError(f"--block-chains takes CELL=FILE, not {entry!r}")
+        blocks[cell] = read_chains(path)
+    return blocks
+
+
+def check(args, netlist_paths, chain_path, work, block_paths=None):
     work.mkdir(parents=True, exist_ok=True)
     models = kit_models(args.platform, work / "cells")
     design = Design(read_netlists(netlist_paths), model_ports(list(models) + list(args.models)), args.top)
     chains = read_chains(chain_path)
-    results, problems = check_structure(design, chains, args.scan_in)
+    block_paths = args.block_chains if block_paths is None else block_paths
+    block_chains = read_block_chains(block_paths)
+    unknown = sorted(set(block_chains) - set(design.modules))
+    if unknown:
+        raise CheckError(f"chain files are given for {', '.join(unknown)}, which the netlists do not define")
+    results, problems = check_structure(design, chains, args.scan_in, block_chains)
+    outcome = Outcome(results, problems)
     args_for_run = argparse.Namespace(**{**vars(args), "netlist": netlist_paths})
     try:
-        simulate(args_for_run, design, results, work, models)
+        outcome.cycles, outcome.seconds = simulate(args_for_run, design, results, work, models)
     except CheckError as error:
         problems.append(str(error))
-    return results, problems
+    return outcome
 
 
-def passed(results, problems):
-    return not problems and all(not result.structure and result.simulation.endswith("bits right") for result in results)
+def passed(outcome):
+    return not outcome.problems and all(not result.structure and result.simulation.endswith("bits right")
+                                        for result in outcome.results)
 
 
-def format_report(results, problems, netlist_paths, chain_path):
-    lines = [f"netlist {' '.join(str(path) for path in netlist_paths)}", f"chains  {chain_path}", ""]
+def format_report(outcome, netlist_paths, chain_path, block_paths):
+    lines = [f"netlist {' '.join(str(path) for path in netlist_paths)}", f"chains  {chain_path}"]
+    lines.extend(f"block   {entry}" for entry in block_paths)
+    lines.append("")
     lines.append(f"{'chain':>5}  {'output':<14} {'clock':<9} {'flops':>5}  {'inv':>3}  {'structure':<9} simulation")
-    for result in results:
+    for result in outcome.results:
         structure = "ok" if not result.structure else "MISMATCH"
         simulation = result.simulation
         if result.first_bad_cycle >= 0:
             simulation += f", first in cycle {result.first_bad_cycle}"
         lines.append(f"{result.chain:>5}  {result.output:<14} {result.clock:<9} {result.length:>5}  {result.inverted:>3}  {structure:<9} {simulation}")
-    for result in results:
+    lines.append("")
+    blocks = sorted({name for result in outcome.results for name, _ in result.blocks})
+    flops = sum(result.length for result in outcome.results)
+    lines.append(f"{len(outcome.results)} chains, {flops} flops, {len(blocks)} blocks crossed"
+                 f"{' (' + ', '.join(blocks) + ')' if blocks else ''}")
+    if outcome.cycles:
+        lines.append(f"shifted {outcome.cycles} cycles in {outcome.seconds:.0f} s of simulation")
+    for result in outcome.results:
         for problem in result.structure:
             lines.append(f"chain {result.chain}: {problem}")
-    lines.extend(problems)
+    lines.extend(outcome.problems)
     lines.append("")
-    lines.append(f"scan shift: {'PASS' if passed(results, problems) else 'FAIL'}")
+    lines.append(f"scan shift: {'PASS' if passed(outcome) else 'FAIL'}")
     return "\n".join(lines) + "\n"
 
 
 # planted faults
 
-def rewire(text, instance, pin, value):
-    """Text of a netlist with one pin of one instance of the top connected to value."""
+def split_concatenation(text):
+    """Elements of the text between the braces of a concatenation, escaped names kept whole."""
+    parts, current, at = [], "", 0
+    while at < len(text):
+        if text[at] == "\\":
+            end = re.compile(r"\s").search(text, at)
+            end = end.start() if end else len(text)
+            current += text[at:end]
+            at = end
+            continue
+        if text[at] == ",":
+            parts.append(current)
+            current = ""
+        else:
+            current += text[at]
+        at += 1
+    parts.append(current)
+    return parts
+
+
+def rewire(text, instance, pin, value, bit=None):
+    """Text of a netlist with one pin of one instance of the top connected to value, or with
+    one bit of a bus pin where bit is (index, msb, lsb)."""
+    escaped = re.escape("\\" + instance) + r"\s+\("
     if re.fullmatch(r"[A-Za-z_][\w$]*", instance):
-        head = re.compile(r"(?<![\w\\$])" + re.escape(instance) + r"\s*\(")
+        head = re.compile(r"(?<![\w\\$])" + re.escape(instance) + r"\s*\(|" + escaped)
     else:
-        head = re.compile(re.escape("\\" + instance) + r"\s+\(")
+        head = re.compile(escaped)
     match = head.search(text)
     if not match:
         raise CheckError(f"planted fault: instance {instance} not found in the netlist text")
     end = text.index(";", match.end())
-    statement, count = re.subn(r"\.%s\s*\([^()]*\)" % re.escape(pin), f".{pin}({value})", text[match.end():end], count=1)
-    if count != 1:
+    body = text[match.end():end]
+    connection = re.search(r"\.%s\s*\(([^()]*)\)" % re.escape(pin), body)
+    if not connection:
         raise CheckError(f"planted fault: {instance} has no pin {pin}")
-    return text[:match.end()] + statement + text[end:]
+    replacement = value
+    if bit is not None:
+        index, msb, lsb = bit
+        inner = connection[1].strip()
+        order = list(bit_range(msb, lsb))
+        parts = split_concatenation(inner[1:-1]) if inner.startswith("{") and inner.endswith("}") else []
+        if len(parts) != len(order) or index not in order:
+            raise CheckError(f"planted fault: {pin} of {instance} is not a concatenation of {len(order)} single bits")
+        parts[order.index(index)] = f" {value}"
+        replacement = "{" + ",".join(parts) + "}"
+    body = body[:connection.start()] + f".{pin}({replacement})" + body[connection.end():]
+    return text[:match.end()] + body + text[end:]
+
+
+def swap_neighbours(lines, chain, position):
+    """Lines of a chain file in which the elements at position and position + 1 of a chain change places."""
+    numbers = {}
+    for number, line in enumerate(lines):
+        fields = line.split("\t")
+        if fields[:2] in ([str(chain), str(position)], [str(chain), str(position + 1)]):
+            numbers[int(fields[1])] = number
+    if len(numbers) != 2:
+        raise CheckError(f"planted fault: no rows {position} and {position + 1} in chain {chain}")
+    swapped = list(lines)
+    upper, lower = swapped[numbers[position]].split("\t"), swapped[numbers[position + 1]].split("\t")
+    upper[2], lower[2] = lower[2], upper[2]
+    swapped[numbers[position]], swapped[numbers[position + 1]] = "\t".join(upper), "\t".join(lower)
+    return "\n".join(swapped)
+
+
+@dataclass
+class Fault:
+    title: str
+    chains: object
+    kinds: tuple
+    netlist: str = None
+    chain_text: str = None
+    blocks: list = None
 
 
 def self_test(args):
@@ -770,71 +968,102 @@ def self_test(args):
     chains = read_chains(args.chains)
     first, last = min(chains), max(chains)
     top_netlist = Path(args.netlist[0])
+    netlist_text = top_netlist.read_text()
     design = Design(read_netlists(args.netlist), model_ports(kit_models(args.platform, work / "cells") + list(args.models)), args.top)
+    read_block_chains(args.block_chains)
 
-    def row_line(chain, position):
-        for number, line in enumerate(chain_lines):
-            fields = line.split("\t")
-            if fields[:2] == [str(chain), str(position)]:
-                return number
-        raise CheckError(f"planted fault: no row {position} in chain {chain}")
+    def own_flop(row):
+        return "/" not in row.instance and row.cell not in design.modules and FLOP.match(row.cell)
 
     faults = []
+    rows = chains[first]
+    middle = (len(rows) - 1) // 2
 
-    # two neighbours of the first chain change places in the file
-    middle = (len(chains[first]) - 1) // 2
-    swapped = list(chain_lines)
-    upper, lower = row_line(first, middle), row_line(first, middle + 1)
-    upper_fields, lower_fields = swapped[upper].split("\t"), swapped[lower].split("\t")
-    upper_fields[2], lower_fields[2] = lower_fields[2], upper_fields[2]
-    swapped[upper], swapped[lower] = "\t".join(upper_fields), "\t".join(lower_fields)
-    faults.append(("neighbours swapped in the chain file", {first}, "structure", None, "\n".join(swapped)))
+    # two neighbouring flops of the level itself, near the middle of the first chain, change places in the file
+    pair = next((position for position in sorted(range(len(rows) - 2), key=lambda position: (abs(position - middle), position))
+                 if own_flop(rows[position]) and own_flop(rows[position + 1])), None)
+    if pair is None:
+        raise CheckError(f"planted fault: chain {first} has no two neighbouring flops of {args.top}")
+    faults.append(Fault(f"{rows[pair].instance} and {rows[pair + 1].instance} swapped in the chain file",
+                        {first}, ("structure",), chain_text=swap_neighbours(chain_lines, first, pair)))
 
     # the last chain's output inversion flipped in the file
     flipped = list(chain_lines)
-    port_line = row_line(last, len(chains[last]) - 1)
+    port_line = next(number for number, line in enumerate(flipped) if line.split("\t")[:2] == [str(last), str(len(chains[last]) - 1)])
     fields = flipped[port_line].split("\t")
     fields[6] = "1" if fields[6] == "0" else "0"
     flipped[port_line] = "\t".join(fields)
-    faults.append(("output inversion flipped in the chain file", {last}, "simulation", None, "\n".join(flipped)))
+    faults.append(Fault("output inversion of the last chain flipped in the chain file", {last}, ("structure", "simulation"),
+                        chain_text="\n".join(flipped)))
 
-    # a flop in the middle of the first chain loses its scan enable
-    flop = next(row.instance for row in chains[first][middle:] if FLOP.match(row.cell) and "/" not in row.instance)
-    faults.append((f"scan enable of {flop} tied low", {first}, "simulation",
-                   rewire(top_netlist.read_text(), flop, "SE", "1'b0"), chain_text))
+    # a flop of the level in the second half of the first chain loses its scan enable
+    flop = next((row.instance for row in rows[middle:] if own_flop(row)), None)
+    if flop is None:
+        raise CheckError(f"planted fault: no flop of {args.top} in the second half of chain {first}")
+    faults.append(Fault(f"scan enable of {flop} tied low", {first}, ("simulation",), netlist=rewire(netlist_text, flop, "SE", "1'b0")))
 
-    # a clock gate of the top loses its test enable
+    # a clock gate of the level loses its test enable
     gate = next((name for name, instance in design.modules[args.top].instances.items() if CLOCK_GATE.match(instance.cell)), None)
     if gate is not None:
-        faults.append((f"test enable of clock gate {gate} tied low", None, "simulation",
-                       rewire(top_netlist.read_text(), gate, "SE", "1'b0"), chain_text))
+        faults.append(Fault(f"test enable of clock gate {gate} tied low", None, ("simulation",),
+                            netlist=rewire(netlist_text, gate, "SE", "1'b0")))
+
+    # the hop into the second block on the first chain left open, and two neighbours of that
+    # block's chain swapped in its own chain file
+    _, records = design.trace_back((), rows[-1].instance, follow_chain)
+    entries = [name for name, _, (kind, _) in records if kind == "in" and name.count("/") == 1]
+    if entries:
+        block, pin = entries[min(1, len(entries) - 1)].split("/")
+        bus, index = port_bit(pin)
+        cell = design.modules[args.top].instances[block].cell
+        msb, lsb = design.modules[cell].ranges.get(bus, (0, 0))
+        faults.append(Fault(f"{pin} of {block} left open", {first}, ("structure", "simulation"),
+                            netlist=rewire(netlist_text, block, bus, "1'bz", (index, msb, lsb))))
+        expanded = any(row.instance.startswith(block + "/") for row in rows)
+        entry = next((entry for entry in args.block_chains if entry.startswith(cell + "=")), None)
+        if expanded and entry is not None:
+            block_path = entry.partition("=")[2]
+            block_rows = read_chains(block_path)[index]
+            faults.append(Fault(f"two neighbours in chain {index} of the {cell} chain file swapped", None,
+                                ("structure",), blocks=[(cell, block_path, index, (len(block_rows) - 1) // 2)]))
 
     lines = []
-    results, problems = check(args, args.netlist, args.chains, work / "clean")
-    clean = passed(results, problems)
-    lines.append(f"clean input: {'PASS' if clean else 'FAIL'} (expected PASS)")
-    ok = clean
-    for number, (title, expected_chains, expected_kind, netlist_text, chains_text) in enumerate(faults, 1):
+    clean = check(args, args.netlist, args.chains, work / "clean")
+    (work / "clean" / "report.txt").write_text(format_report(clean, args.netlist, args.chains, args.block_chains))
+    ok = passed(clean)
+    lines.append(f"clean input: {'PASS' if ok else 'FAIL'} (expected PASS), {len(clean.results)} chains, "
+                 f"{sum(result.length for result in clean.results)} flops, {clean.cycles} cycles, {clean.seconds:.0f} s")
+    for number, fault in enumerate(faults, 1):
         folder = work / f"fault_{number}"
         folder.mkdir(parents=True)
         netlists = list(args.netlist)
-        if netlist_text is not None:
+        if fault.netlist is not None:
             netlists[0] = folder / top_netlist.name
-            netlists[0].write_text(netlist_text)
+            netlists[0].write_text(fault.netlist)
         chain_copy = folder / "chains.tsv"
-        chain_copy.write_text(chains_text)
-        results, problems = check(args, netlists, chain_copy, folder / "run")
-        failing = {result.chain for result in results if result.structure or not result.simulation.endswith("bits right")}
-        if expected_kind == "structure":
-            seen = {result.chain for result in results if result.structure}
-        else:
-            seen = {result.chain for result in results if not result.simulation.endswith("bits right")}
-        caught = not passed(results, problems) and bool(seen) and (expected_chains is None or expected_chains <= seen)
+        chain_copy.write_text(fault.chain_text if fault.chain_text is not None else chain_text)
+        block_paths = list(args.block_chains)
+        expected = fault.chains
+        if fault.blocks:
+            for cell, block_path, index, position in fault.blocks:
+                block_copy = folder / f"{cell}_chains.tsv"
+                block_copy.write_text(swap_neighbours(Path(block_path).read_text().split("\n"), index, position))
+                block_paths = [f"{cell}={block_copy}" if entry.startswith(cell + "=") else entry for entry in block_paths]
+            expected = {result.chain for result in clean.results
+                        if any(entered == fault.blocks[0][2] for _, entered in result.blocks)}
+        outcome = check(args, netlists, chain_copy, folder / "run", block_paths)
+        seen = {
+            "structure": {result.chain for result in outcome.results if result.structure},
+            "simulation": {result.chain for result in outcome.results if not result.simulation.endswith("bits right")},
+        }
+        failing = seen["structure"] | seen["simulation"]
+        caught = not passed(outcome) and all(seen[kind] and (not expected or expected <= seen[kind]) for kind in fault.kinds)
         ok = ok and caught
-        lines.append(f"fault {number}, {title}: {'caught' if caught else 'MISSED'} "
-                     f"(failing chains {sorted(failing) or 'none'}, expected a {expected_kind} failure"
-                     f"{' in ' + str(sorted(expected_chains)) if expected_chains else ''})")
-        (folder / "report.txt").write_text(format_report(results, problems, netlists, chain_copy))
+        lines.append(f"fault {number}, {fault.title}: {'caught' if caught else 'MISSED'} "
+                     f"(failing chains {sorted(failing) or 'none'}, structure {sorted(seen['structure']) or 'none'}, "
+                     f"simulation {sorted(seen['simulation']) or 'none'}; expected {' and '.join(fault.kinds)}"
+                     f"{' in ' + str(sorted(expected)) if expected else ''})")
+        (folder / "report.txt").write_text(format_report(outcome, netlists, chain_copy, block_paths))
     lines.append(f"scan shift self-test: {'PASS' if ok else 'FAIL'}")
     return "\n".join(lines) + "\n", ok
 
@@ -843,6 +1072,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", nargs="+", required=True, help="stitched netlist of the level first, then those of its blocks")
     parser.add_argument("--chains", required=True, help="chain file of the stitching stage")
+    parser.add_argument("--block-chains", nargs="*", default=[], metavar="CELL=FILE",
+                        help="chain file of each hardened block, which its rows in the level's file must follow")
     parser.add_argument("--top", required=True)
     parser.add_argument("--models", nargs="*", default=[], help="behavioural models of the macros")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"), help="platform folder with verilog/stdcell")
@@ -862,8 +1093,8 @@ def main():
         if args.self_test:
             text, ok = self_test(args)
         else:
-            results, problems = check(args, args.netlist, args.chains, Path(args.work))
-            text, ok = format_report(results, problems, args.netlist, args.chains), passed(results, problems)
+            outcome = check(args, args.netlist, args.chains, Path(args.work))
+            text, ok = format_report(outcome, args.netlist, args.chains, args.block_chains), passed(outcome)
     except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
         text, ok = f"scan shift: FAIL\n{type(error).__name__}: {error}\n", False
     if args.report:

@@ -1,4 +1,4 @@
-include = "signoff/lutx_top.limits.toml"
+include = ["signoff/lutx_top.limits.toml", "signoff/lutx_top.bumps.toml"]
 design = "designs/lutx_top.json"
 patience = 3
 

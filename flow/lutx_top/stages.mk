@@ -94,7 +94,7 @@ top-early: $(TOP)/place.def
 
 # Stages from the clock tree on time setup at SS and hold at SS and FF in one session, with each
 # slice view at its own corner.
-.PHONY: top-stitch top-cts top-route top-gds top-congestion
+.PHONY: top-stitch top-cts top-route top-gds top-views top-congestion
 SLICE_FAST_LIB ?= $(SLICE)/views/lutx_slice_ff.lib
 SLICE_CHAINS ?= $(SLICE)/chains.tsv
 TOP_FAST_LIBS := $(FAST_LIBS) $(SLICE_FAST_LIB)
@@ -154,3 +154,24 @@ top-congestion:
 	@report=$$(ls -t $(TOP)/route_congestion.rpt $(TOP)/place_congestion.rpt 2>/dev/null | head -1); \
 	if [ -z "$$report" ]; then echo "no crowded gcells reported in $(TOP)"; \
 	else $(PYTHON) scripts/top_congestion.py $$report $(TOP)/place.def --image $(TOP)/congestion.png; fi
+
+# abstract and timing views of the routed top for the chip, each corner in a session of its own
+SLICE_TYPICAL_LIB ?= $(SLICE)/views/lutx_slice_tt.lib
+top-views: $(TOP)/views/lutx_top.lef $(foreach corner,ss tt ff,$(TOP)/views/lutx_top_$(corner).lib)
+
+$(TOP)/views.stamp: $(TOP)/final.odb $(TOP_FLOW)/views.tcl flow/common/abstract.tcl $(TOP_SDC_PARTS) \
+    $(TOP_LIBS) $(TOP_FAST_LIBS) $(TYPICAL_LIBS) $(SLICE_TYPICAL_LIB) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(TOP)/views/lutx_top.lef: $(TOP)/views.stamp
+	mkdir -p $(@D)
+	INPUT_DB=$(TOP)/final.odb LEF_OUT=$@ SLOW_LIBS="$(TOP_LIBS)" \
+	    $(call PNR_RUN,flow/common/abstract.tcl,$(TOP)/views_lef.log)
+
+$(TOP)/views/lutx_top_ss.lib: VIEW_LIBS = $(TOP_LIBS)
+$(TOP)/views/lutx_top_tt.lib: VIEW_LIBS = $(TYPICAL_LIBS) $(SLICE_TYPICAL_LIB)
+$(TOP)/views/lutx_top_ff.lib: VIEW_LIBS = $(TOP_FAST_LIBS)
+$(TOP)/views/lutx_top_%.lib: $(TOP)/views.stamp
+	mkdir -p $(@D)
+	INPUT_DB=$(TOP)/final.odb VIEW_LIBS="$(VIEW_LIBS)" VIEW_CORNER=$* VIEW_OUT=$@ SDC_FILE=$(TOP_SDC) \
+	    $(call PNR_RUN,$(TOP_FLOW)/views.tcl,$(TOP)/views_$*.log)
