@@ -193,9 +193,9 @@ floorplan-check-self-test: $(SLICE)/place.def scripts/check_floorplan.py
 	! $(call floorplan_check,slice,$(SLICE)/place_planted.def)
 
 # negative slack and router violations, against the rows of signoff/pending
-flow-gate: $(SLICE)/route_summary.txt $(TOP)/route_summary.txt scripts/flow_gate.py
+flow-gate: $(SLICE)/route_summary.txt $(TOP)/eco_summary.txt scripts/flow_gate.py
 	$(PYTHON) scripts/flow_gate.py lutx_slice $(SLICE)/route_summary.txt --drc $(SLICE)/route_drc.rpt
-	$(PYTHON) scripts/flow_gate.py lutx_top $(TOP)/route_summary.txt --drc $(TOP)/route_drc.rpt
+	$(PYTHON) scripts/flow_gate.py lutx_top $(TOP)/eco_summary.txt --drc $(TOP)/eco_drc.rpt
 	! $(PYTHON) scripts/flow_gate.py lutx_slice $(SLICE)/route_global_summary.txt --pending /dev/null > /dev/null
 
 # supply feed points of the top under its bumps, for the drop analysis of sign-off

@@ -102,3 +102,9 @@ Clocking
 --------
 
 ``clk`` enters at the centre of the north edge of the top and at the middle of each slice's pin row. Inside the slice, the overflow-queue macros' clock pins hang on the register tree, and ``ring_clk`` has a tree of its own. The slice's insertion delay is about 260 ps at SS, with a spread of 25 ps over 7,036 registers.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit d54da6f, the last commit that changed ``rtl/`` or ``models/``. The pin assignment, the outline and the macro places of both levels were saved at freeze in ``freeze/lutx_slice.floorplan.tsv`` and ``freeze/lutx_top.floorplan.tsv``. ``make freeze-snapshot`` wrote them from the routed DEFs of a clean build, and ``make freeze-check``, which CI runs, holds every later layout to them. After freeze an RTL change needs a reason from a report, a review finding or a failing test, given in a run record, and a change of the tables needs the same.
+

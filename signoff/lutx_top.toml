@@ -35,7 +35,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
 
-# scan ports: data in the functional mode, where scan_en is free for hold repair, and 10 ns in shift
+# scan ports: data in the functional mode, with scan_en held at 0, and 10 ns in shift
 [[timing.port]]
 name = ["scan_in[16]"]
 modes = ["func"]

@@ -131,10 +131,20 @@ $(TOP)/route.stamp: $(TOP)/cts.odb $(TOP)/chains.tsv $(TOP_CLOSING_FLOW) $(TOP_F
     $(TOP_SDC_PARTS) $(TOP_FAST_LIBS) FORCE
 	$(call stamp,$(PNR_VERSION) dont_use=$(PNR_DONT_USE))
 
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/route.stamp
-	INPUT_DB=$(TOP)/cts.odb OUTPUT_DB=$(TOP)/final.odb \
+$(TOP)/routed.odb $(TOP)/routed.def $(TOP)/routed.v $(TOP)/routed.spef &: $(TOP)/route.stamp
+	INPUT_DB=$(TOP)/cts.odb OUTPUT_DB=$(TOP)/routed.odb \
 	    $(call PNR_RUN,$(TOP_FLOW)/route.tcl,$(TOP)/route.log)
 	@cat $(TOP)/route_summary.txt
+
+# repair of the last misses on the extracted wires of the routed top
+$(TOP)/eco.stamp: $(TOP)/routed.odb $(TOP)/chains.tsv $(TOP_CLOSING_FLOW) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/chains.tcl \
+    $(TOP_SDC_PARTS) $(TOP_FAST_LIBS) FORCE
+	$(call stamp,$(PNR_VERSION) dont_use=$(PNR_DONT_USE))
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/eco.stamp
+	INPUT_DB=$(TOP)/routed.odb OUTPUT_DB=$(TOP)/final.odb \
+	    $(call PNR_RUN,$(TOP_FLOW)/eco.tcl,$(TOP)/eco.log)
+	@cat $(TOP)/eco_summary.txt
 
 # layout with the slices' own layout and the kit's cells; the queue macros have no layout in the
 # kit and stay empty

@@ -1,0 +1,40 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] corners.tcl]
+set base [file join $::env(STAGE_DIR) eco]
+set route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+
+# timing on the routed wires
+load_extraction ${base}_routed.spef
+report_top eco_routed
+
+# repair on extracted wires
+# Global routes read setup a few picoseconds better than extraction at the top, so repair there
+# can stop just short of zero. The last misses are mended on the extracted wires, and only the
+# nets whose pins the repair changes are routed again.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc ${base}_drc.rpt {*}$route_args
+puts "markers left after mending: [finish_route]"
+detailed_route -check_only -output_drc ${base}_drc.rpt
+puts "antenna violations: [check_antennas -report_file ${base}_antenna.txt]"
+
+# fill again
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+puts "wiring faults: [check_wiring]"
+
+source [file join [file dirname [info script]] chains.tcl]
+puts "scan stages in order: [check_chains [file join $::env(STAGE_DIR) chains.tsv]]"
+
+# the DEF is written before extraction, which drops the router's patches
+write_stage
+write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} [file rootname $::env(OUTPUT_DB)].v
+
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [file rootname $::env(OUTPUT_DB)].spef
+report_top eco

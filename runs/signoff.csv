@@ -1,0 +1,19 @@
+name,figure,value
+lutx_slice,bench_cycles,1827
+lutx_slice,bench_lanes_per_slice,32
+lutx_slice,bench_refused_grant_blocked_cycles,5
+lutx_slice,bench_refused_grant_idle_cycles,4
+lutx_slice,bench_result_bits_per_cycle,4096
+lutx_slice,cell_area_um2,6773.84
+lutx_slice,core_area_um2,13993.5
+lutx_slice,die_area_um2,21247.1
+lutx_slice,excepted_endpoints,466
+lutx_slice,exceptions,7
+lutx_slice,hold_slack_ns,0.010516
+lutx_slice,max_delays_ns,5.48
+lutx_slice,period_ns,0.74
+lutx_slice,power_mw,56.0547
+lutx_slice,setup_slack_ns,0.010515
+lutx_slice,synth_cells,33813
+lutx_slice,timed_endpoints,40535
+lutx_slice,wire_length_um,778582
