@@ -29,6 +29,16 @@ lef = "build/lutx_slice/views/lutx_slice.lef"
 gds = "build/lutx_slice/final.gds"
 lib = { slow = "build/lutx_slice/views/lutx_slice_ss.lib", typical = "build/lutx_slice/views/lutx_slice_tt.lib", fast = "build/lutx_slice/views/lutx_slice_ff.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["rf_res_vmask[0]", "rf_res_vmask[1]"]
+reason = "every beat carries result vectors 0 and 1, so the mask's low bits are 1 on every lookup (Interface of lutx_top, section Result port)"
+
+[[allow]]
+what = "unread_input"
+names = ["sq_op_data[8]", "sq_op_data[9]", "sq_op_data[10]", "sq_op_data[11]", "sq_op_data[12]", "sq_op_data[13]", "sq_op_data[14]", "sq_op_data[15]", "sq_op_data[16]", "sq_op_data[17]", "sq_op_data[18]", "sq_op_data[19]", "sq_op_data[20]", "sq_op_data[21]", "sq_op_data[22]"]
+reason = "bits 22 to 8 of the operation are ignored by every opcode (Interface of lutx_top, section Operation format)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
