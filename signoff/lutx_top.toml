@@ -41,9 +41,53 @@ reason = "bits 22 to 8 of the operation are ignored by every opcode (Interface o
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement, through the slices' scan inputs"
+
+# clock-domain crossings of the control ring and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_illegal_ops.acknowledge", "u_ring.u_illegal_ops.request", "u_ring.u_opq_full_cycles.acknowledge", "u_ring.u_opq_full_cycles.request", "u_ring.u_opq_threshold.toggle", "u_ring.u_ovq_issue_limit.toggle"]
+reason = "update toggles of the queue threshold and issue limit copies and the request and acknowledge of the two counter loops, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_opq_threshold.ring_value", "u_ring.u_ovq_issue_limit.ring_value"]
+to = ["u_ring.u_opq_threshold.clk_value", "u_ring.u_ovq_issue_limit.clk_value"]
+reason = "the ring register is held while the clk copy loads on the synchronized update toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_illegal_ops.snapshot", "u_ring.u_opq_full_cycles.snapshot"]
+to = ["u_ring.u_illegal_ops.ring_copy", "u_ring.u_opq_full_cycles.ring_copy"]
+reason = "the clk snapshot is held from the acknowledge until the next request, and the ring copy loads on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.u_sync.stage2"]
+to = ["u_ring.u_illegal_ops.u_ring_rst_sync.stage1", "u_ring.u_opq_full_cycles.u_ring_rst_sync.stage1", "u_ring.u_ring_reset_sync.u_sync.stage1"]
+modes = ["func"]
+reason = "the ring reset is carried into clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_reset.u_sync.stage2"]
+to = ["u_slice_*.ring_rst_n"]
+modes = ["func"]
+reason = "each slice carries the ring reset into clk through two-flop synchronizers of its own, which the slice's sign-off verifies, while the top sees the slice as a box"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_sync.stage2"]
+modes = ["func"]
+reason = "the clk reset reaches the counter loops' ring side through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and enter two-flop synchronizers of their own clocks (u_reset, u_ring_reset); the pins reach the registers directly only through the test-mode bypass behind each synchronizer, which test_mode holds off in functional operation, and the structure check sees that bypass as a raw path"
 
 # scan ports: data in the functional mode, with scan_en held at 0, and 10 ns in shift
 [[timing.port]]

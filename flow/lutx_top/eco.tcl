@@ -10,9 +10,11 @@ report_top eco_routed
 # repair on extracted wires
 # Global routes read setup a few picoseconds better than extraction at the top, so repair there
 # can stop just short of zero. The last misses are mended on the extracted wires, and only the
-# nets whose pins the repair changes are routed again.
+# nets whose pins the repair changes are routed again. Sign-off's extraction read the slew of
+# one long net 2% over the limit where the flow's read it under, hence the slew margin.
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
