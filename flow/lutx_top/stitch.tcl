@@ -3,41 +3,19 @@ source flow/common/pins.tcl
 source flow/common/stitch.tcl
 
 # The RTL runs each chain from scan_in through the four slices to scan_out. The top's own flops
-# go into the hops of that path by location: those west of slice 0's scan pins ahead of it,
-# those between two slices' scan pins between them, and those east of slice 3's after it. In
-# each hop the flops of one clock are cut into one band a chain by height, each taken from west
-# to east, so that every hop runs once across its stretch of the strip.
+# all go into the last hop of that path, after slice 3, so that the slices' scan inputs stay
+# wired as the RTL has them and sign-off's equivalence can compare them. The flops of one clock
+# are cut into one band a chain by height, each taken from west to east towards the scan
+# outputs on the east edge.
 
 set slices [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "lutx_slice"} continue
     $inst getName
 }]]
 
-proc pin_x {inst pin} {
-    set box [[[[ord::get_db_block] findInst $inst] findITerm $pin] getBBox]
-    return [expr {([$box xMin] + [$box xMax]) / 2}]
-}
-
-# hop boundaries along x, from the scan pins of chain 0
-set bounds {}
-foreach name $slices {
-    lappend bounds [pin_x $name "scan_in\[0\]"]
-}
 set hops [expr {[llength $slices] + 1}]
-puts "hop bounds: [lmap bound $bounds { format %.1f [ord::dbu_to_microns $bound] }] um"
 
-proc hop_of {x bounds} {
-    set hop 0
-    foreach bound $bounds {
-        if {$x < $bound} {
-            return $hop
-        }
-        incr hop
-    }
-    return $hop
-}
-
-# top flops of each clock, by hop
+# top flops of each clock, all in the last hop
 set flops [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -46,7 +24,7 @@ foreach inst [$block getInsts] {
         error "stitch: [$inst getName] is clocked from '$source'"
     }
     lassign [inst_centre $inst] x y
-    dict lappend flops "$source [hop_of $x $bounds]" [list $inst $x $y 0 $source [[[$inst findITerm CLK] getNet] getName]]
+    dict lappend flops "$source [expr {$hops - 1}]" [list $inst $x $y 0 $source [[[$inst findITerm CLK] getNet] getName]]
 }
 
 # Bands of equal count by height, each in order from west to east.
