@@ -97,7 +97,9 @@ proc main {} {
         }
     }
     set_cmd_units -time ps
-    read_sdc $::env(SDC_FILE)
+    foreach sdc $::env(SDC_FILE) {
+        read_sdc $sdc
+    }
     if {[info commands flat_all_registers] ne ""} {
         rename ::all_registers {}
         rename flat_all_registers all_registers

@@ -22,8 +22,8 @@ SIMULATION_TIMEOUT_S = 900
 FLOP = re.compile(r"^(SDF|DFF)")
 SCAN_FLOP = re.compile(r"^SDF")
 LATCH = re.compile(r"^(DLL|DHL)")
-BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 
 
