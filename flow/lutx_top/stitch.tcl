@@ -5,8 +5,7 @@ source flow/common/stitch.tcl
 # The RTL runs each chain from scan_in through the four slices to scan_out. The top's own flops
 # all go into the last hop of that path, after slice 3, so that the slices' scan inputs stay
 # wired as the RTL has them and sign-off's equivalence can compare them. The flops of one clock
-# are cut into one band a chain by height, each taken from west to east towards the scan
-# outputs on the east edge.
+# are cut into one band a chain by height.
 
 set slices [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "lutx_slice"} continue
@@ -27,7 +26,9 @@ foreach inst [$block getInsts] {
     dict lappend flops "$source [expr {$hops - 1}]" [list $inst $x $y 0 $source [[[$inst findITerm CLK] getNet] getName]]
 }
 
-# Bands of equal count by height, each in order from west to east.
+# Bands of equal count by height. Each band runs from east to west along its lower half and back
+# along its upper half, so that it starts beside slice 3's scan outputs and ends beside the scan
+# output ports on the east edge, and no hop crosses the strip on its own.
 proc cut_bands {members count} {
     set sorted [lsort -integer -index 2 $members]
     set total [llength $sorted]
@@ -35,7 +36,11 @@ proc cut_bands {members count} {
     set first 0
     for {set i 0} {$i < $count} {incr i} {
         set last [expr {($i + 1) * $total / $count - 1}]
-        lappend bands [lsort -integer -index 1 [lrange $sorted $first $last]]
+        set band [lrange $sorted $first $last]
+        set middle [expr {[llength $band] / 2}]
+        set lower [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$middle - 1}]]]
+        set upper [lsort -integer -index 1 [lrange $band $middle end]]
+        lappend bands [concat $lower $upper]
         set first [expr {$last + 1}]
     }
     return $bands
