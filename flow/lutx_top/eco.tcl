@@ -3,6 +3,13 @@ source [file join [file dirname [info script]] corners.tcl]
 set base [file join $::env(STAGE_DIR) eco]
 set route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 
+# markers left by the route stage
+# The detailed route of the whole top can end with markers that the mending step leaves, and
+# extraction refuses a layout with shorts, so the router works on them again first.
+remove_fillers
+detailed_route -output_drc ${base}_routed_drc.rpt {*}$route_args
+puts "markers left on the routed top: [finish_route]"
+
 # timing on the routed wires
 load_extraction ${base}_routed.spef
 report_top eco_routed
@@ -12,7 +19,6 @@ report_top eco_routed
 # can stop just short of zero. The last misses are mended on the extracted wires, and only the
 # nets whose pins the repair changes are routed again. Sign-off's extraction read the slew of
 # one long net 2% over the limit where the flow's read it under, hence the slew margin.
-remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
