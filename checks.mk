@@ -143,8 +143,7 @@ flat_session = MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1)
 # $(call flat_top_session,MODE_CORNER,OUTPUT,TOP SPEF)
 flat_top_session = NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)" DESIGN=lutx_top BLOCKS="$(FLAT_INSTANCES)" \
     SPEF="$(3) $(foreach instance,$(FLAT_INSTANCES),$(instance)=$(FLAT_SLICE_SPEF))" \
-    SDC_FILE="$(FLAT_CONSTRAINTS)/lutx_top.$(word 1,$(subst _, ,$(1))).sdc $(FLAT_CONSTRAINTS)/lutx_top.flat.sdc" \
-    $(call flat_session,$(1),$(2))
+    SDC_FILE=$(FLAT_CONSTRAINTS)/lutx_top.$(word 1,$(subst _, ,$(1))).sdc $(call flat_session,$(1),$(2))
 
 $(FLAT)/%.summary.tsv: THREADS := 3
 

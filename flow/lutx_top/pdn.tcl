@@ -6,9 +6,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # top grid
 # Rails on M1 and M2 and straps on M5 and M6 feed the top's own cells. M7 runs over the
 # whole die and joins the slices' M6 pins. M8 and M9 are wide and carry the current from
-# the bumps on M9 to everything below, so the M9 straps are the supply pins. Straps of 2 um,
-# the widest the layers take, need 1 um between them, and a pitch of 5.4 um with 0.7 um of
-# space left 270 spacing markers on M8 and M9.
+# the bumps on M9 to everything below, so the M9 straps are the supply pins.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

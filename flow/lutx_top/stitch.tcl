@@ -3,18 +3,41 @@ source flow/common/pins.tcl
 source flow/common/stitch.tcl
 
 # The RTL runs each chain from scan_in through the four slices to scan_out. The top's own flops
-# all go into the last hop of that path, after slice 3, so that the slices' scan inputs stay
-# wired as the RTL has them and sign-off's equivalence can compare them. The flops of one clock
-# are cut into one band a chain by height.
+# go into the hops of that path by location: those west of slice 0's scan pins ahead of it,
+# those between two slices' scan pins between them, and those east of slice 3's after it. In
+# each hop the flops of one clock are cut into one band a chain by height, each taken from west
+# to east, so that every hop runs once across its stretch of the strip.
 
 set slices [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "lutx_slice"} continue
     $inst getName
 }]]
 
-set hops [expr {[llength $slices] + 1}]
+proc pin_x {inst pin} {
+    set box [[[[ord::get_db_block] findInst $inst] findITerm $pin] getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
 
-# top flops of each clock, all in the last hop
+# hop boundaries along x, from the scan pins of chain 0
+set bounds {}
+foreach name $slices {
+    lappend bounds [pin_x $name "scan_in\[0\]"]
+}
+set hops [expr {[llength $slices] + 1}]
+puts "hop bounds: [lmap bound $bounds { format %.1f [ord::dbu_to_microns $bound] }] um"
+
+proc hop_of {x bounds} {
+    set hop 0
+    foreach bound $bounds {
+        if {$x < $bound} {
+            return $hop
+        }
+        incr hop
+    }
+    return $hop
+}
+
+# top flops of each clock, by hop
 set flops [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -23,12 +46,10 @@ foreach inst [$block getInsts] {
         error "stitch: [$inst getName] is clocked from '$source'"
     }
     lassign [inst_centre $inst] x y
-    dict lappend flops "$source [expr {$hops - 1}]" [list $inst $x $y 0 $source [[[$inst findITerm CLK] getNet] getName]]
+    dict lappend flops "$source [hop_of $x $bounds]" [list $inst $x $y 0 $source [[[$inst findITerm CLK] getNet] getName]]
 }
 
-# Bands of equal count by height. Each band runs from east to west along its lower half and back
-# along its upper half, so that it starts beside slice 3's scan outputs and ends beside the scan
-# output ports on the east edge, and no hop crosses the strip on its own.
+# Bands of equal count by height, each in order from west to east.
 proc cut_bands {members count} {
     set sorted [lsort -integer -index 2 $members]
     set total [llength $sorted]
@@ -36,11 +57,7 @@ proc cut_bands {members count} {
     set first 0
     for {set i 0} {$i < $count} {incr i} {
         set last [expr {($i + 1) * $total / $count - 1}]
-        set band [lrange $sorted $first $last]
-        set middle [expr {[llength $band] / 2}]
-        set lower [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$middle - 1}]]]
-        set upper [lsort -integer -index 1 [lrange $band $middle end]]
-        lappend bands [concat $lower $upper]
+        lappend bands [lsort -integer -index 1 [lrange $sorted $first $last]]
         set first [expr {$last + 1}]
     }
     return $bands
