@@ -41,9 +41,9 @@ reason = "bits 22 to 8 of the operation are ignored by every opcode (Interface o
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement, through the slices' scan inputs"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
 
 # clock-domain crossings of the control ring and the resets
 [[crossing]]
