@@ -165,9 +165,9 @@ flat     ``$(TOP)/final.v`` and ``$(SLICE)/final.v``, with        ``constraints/
 alone    ``$(SLICE)/final.v`` with ``$(SLICE)/route.spef``        ``constraints/lutx_slice.MODE.sdc``
 ======== ======================================================= ================================
 
-Each level is timed in both modes, for setup and hold at SS and for hold at FF, with the kit's libraries of the corner (``SLOW_LIBS`` or ``FAST_LIBS``) and the macros' typical views. The slice is linked as its netlist, written from ``$(SLICE)/final.odb`` without fillers, taps and decaps. As in the sign-off, a session reads the parasitics, sets ``::clock_tree_built``, reads the constraints, propagates every clock and reads the parasitics again, because a net keeps the model of its first timing until they are read anew. Without ``::clock_tree_built`` the port budgets count from the ideal clock edge, and on the development layout the top then missed setup by 350 ps and hold by 382 ps.
+Each level is timed in both modes, for setup and hold at SS and for hold at FF, with the kit's libraries of the corner (``SLOW_LIBS`` or ``FAST_LIBS``) and the macros' typical views. The slice is linked as its netlist, written from ``$(SLICE)/final.odb`` without fillers, taps and decaps. As in the sign-off, a session reads the parasitics, sets ``::clock_tree_built``, reads the constraints, propagates every clock and reads the parasitics again, because a net keeps the model of its first timing until they are read anew. Without ``::clock_tree_built`` the port budgets count from the ideal clock edge, and on an earlier layout the top then missed setup by 350 ps and hold by 382 ps.
 
-The port reference of the constraints is the register nearest the mean clock arrival. Flat, the slices' registers would count towards that mean, while the top's sign-off sees the slices as boxes, so the session hides them from the arrival procedure of the constraints while the top's constraints are read. The reference then lies among the top's own registers, as in the top's sign-off. With ``REFERENCE=all`` in the environment they count too, and on the development layout the top's worst hold fell from 16.4 to 3.0 ps at SS and from 7.7 to 2.1 ps at FF.
+The port reference of the constraints is the register nearest the mean clock arrival. Flat, the slices' registers would count towards that mean, while the top's sign-off sees the slices as boxes, so the session hides them from the arrival procedure of the constraints while the top's constraints are read. The reference then lies among the top's own registers, as in the top's sign-off. With ``REFERENCE=all`` in the environment they count too, and on an earlier layout the top's worst hold fell from 16.4 to 3.0 ps at SS and from 7.7 to 2.1 ps at FF.
 
 Classes of paths
 ~~~~~~~~~~~~~~~~
@@ -222,25 +222,12 @@ The check fails when any of these holds:
 
 A group that passes alone and fails flat is marked so in its row. Pins that are timed alone and held constant or unloaded flat, the unconstrained endpoints of the top and the warnings of ``check_setup`` are listed as notes.
 
-The self-test adds 0.5 pF to the top's net at ``u_slice_3/rs_grant`` in a copy of the top's SPEF and times the functional mode at SS flat. It passes only when the group of ``rs_grant`` in ``u_slice_3`` fails with the fault and passes on the clean input. On the development layout its setup slack went from 96.7 to -1900.9 ps.
+The self-test adds 0.5 pF to the top's net at ``u_slice_3/rs_grant`` in a copy of the top's SPEF and times the functional mode at SS flat. It passes only when the group of ``rs_grant`` in ``u_slice_3`` fails with the fault and passes on the clean input. On the top of commit f46d5a1 the group's setup slack went from 46.0 to -3593.2 ps.
 
 Results
 ~~~~~~~
 
-On the development layout a flat session took 30 to 48 s and 1.7 GB, and a session of the slice alone 6 to 11 s and 0.6 GB. All eight took 100 to 120 s with two at a time. Every loaded net was annotated, and the 11 drivers without parasitics have no load.
-
-=========== ========== ============ ========== ============ ===========
-Mode        Check      Slices       Top        Crossing     Slice alone
-=========== ========== ============ ========== ============ ===========
-func        setup SS   10.3         14.6       -10.3 (1)    8.5
-func        hold SS    31.8         16.4       51.8         23.7
-func        hold FF    10.6         7.7        19.9         10.6
-shift       setup SS   173.5        334.1      -165.2 (44)  173.5
-shift       hold SS    31.8         16.4       51.8         23.7
-shift       hold FF    10.6         7.7        19.9         10.6
-=========== ========== ============ ========== ============ ===========
-
-Worst slack in ps, with the endpoints that miss in brackets. Paths inside a slice time the same flat as alone. The failing paths run from the top's ring reset synchronizer (``u_ring_reset.u_sync.stage2``) through ``ring_rst_n`` into ``clk`` registers of ``u_slice_2`` and ``u_slice_3``. The slice bounds them at 4,740 ps from the ring clock edge (Budgets of lutx_slice, section Crossings), while the top's bound of one ``clk`` period on every path from ``ring_clk`` to ``clk`` takes over flat. In the shift mode ``test_mode`` passes the reset straight to the registers, so more of them are reached. With that bound carried into the top's constraints every class and every port group passed in both modes at both corners.
+On the top of commit f46d5a1 with the slice of commit 6b53480, built from a clean checkout, every class and every port group that is timed flat passes in both modes at SS and FF. A flat session took 40 to 48 s and 1.9 GB, and a session of the slice alone 7 to 11 s and 0.6 GB. The figures and the port table are in the run record ``flat-timing-1``, which also describes the first run's miss on the ring reset into the far slices.
 
 Flat, ``scan_en`` is held by the top's case analysis in both modes, so its paths into the slices are timed in the slice alone only, and ``rs_valid`` has no load in the top.
 

@@ -56,7 +56,7 @@ The plan was reviewed against the requirements before design work began. The rev
      - medium
      - One budget set from the farthest slice left the nearest slice about 18 ps of flat hold slack on the index and table-write ports.
      - Each port group's maximum delay comes from the farthest instance and its minimum from the nearest.
-     - Flat timing at FF across both levels, with the table of budget and flat slack for every port group of every instance.
+     - Flat timing at SS and FF across both levels in both modes, with the table of budget, slack alone and flat slack for every port group of every instance (``make flat-timing``, Project checks, section Flat timing; run record ``flat-timing-1``).
    * - DR-10
      - medium
      - A lane disabled over the ring kept its last word, so a lookup on the other table returned the first table's data in that lane.

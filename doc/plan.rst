@@ -1,5 +1,5 @@
 Implementation plan of Dziggetai-LUTX
-====================================
+=====================================
 
 Dziggetai-LUTX is the table-lookup vector expansion pipe of a matrix unit shared by two cores. It expands packed 2-bit and 4-bit indices into 8-, 16- or 32-bit elements through two 512-bit lookup tables, one for each core, at a streaming vector length of 1,024 bits. It is built in ASAP7 at 1.35 GHz as a top level, ``lutx_top``, with four instances of one hardened partition, ``lutx_slice``, named ``u_slice_0`` to ``u_slice_3`` from west to east. Each slice computes one quarter of the vector width for all four result vectors. The top holds the port registers, the operand queue, the index-unpacking crossbar, the table-write broadcast, the top's control-ring node, the result shadow and the result port register.
 

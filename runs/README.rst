@@ -26,7 +26,15 @@ top, 8f24810                  route         +35.5       0        +7.5 FF   0    
 `top_route_1`_, T3 rebuffered global route  +0.8 tree   0        +9.9 FF   651 edges  not run 96,408
 `top_route_1`_, noise cures   global route  +8.7 tree   0        +9.9 FF   134 edges  not run 96,842
 `top_route_1`_, kept          route         +14.6 ext.  0        +4.9 FF   0          0       95,043
+`slice-signoff-2`_, 6b53480   sign-off      +10.5 ext.  0        +10.5 FF  0          0       13,058
+`top-eco-1`_, f46d5a1 routed  route         -6.0 ext.   -7.6     +4.7 FF   0          0       95,046
+`top-eco-1`_, f46d5a1         repair        +11.7 ext.  0        +11.6 FF  0          0       95,171
+`top-signoff-1`_, f46d5a1     sign-off      +20.5 ext.  0        +11.4 FF  0          0       95,171
+`top-signoff-1`_, late chains route         stalled     n/a      n/a       0          351     n/a
+`top-signoff-1`_, bands back  route         stopped     n/a      n/a       0          250-350 n/a
 ============================= ============= =========== ======== ========= ========== ======= ==========
+
+The rows of 6b53480 and f46d5a1 come from one clean checkout built at six threads: the slice at 6b53480, the top at f46d5a1 on that slice's views. The top's routed row is timed by the flow's own extraction before the repair stage, and the sign-off rows on sign-off's extraction at the top level, with each slice as its timing view. The two rows below them (late chains, bands back) are the stitchings that put every top flop after slice 3. Neither was repaired, and the first also had the denser M8 and M9 straps. Flat timing across both levels on the f46d5a1 top is in `flat-timing-1`_.
 
 The slice rows from e4229c3 come from that commit's flow run from a clean checkout at six threads, which reproduced the DEF of the sign-off run bit for bit. Their hold is at FF; the sign-off row is timed on extracted parasitics and counts KLayout DRC markers beyond a stock block's. The two rows of 8f24810 are the top placed and routed from a clean checkout of that commit with the routed slice's views, the routed slack by the flow's own extraction; the top's whole sign-off has not run. The ``top_route_1`` rows below it were run on copies of the slice's views; the two that stopped at global routing give the slack after the clock tree and the overflow of the route that failed, and the kept run gives the slack on extracted wires.
 
@@ -38,3 +46,7 @@ The slice rows from e4229c3 come from that commit's flow run from a clean checko
 .. _slice-signoff-1: slice-signoff-1.rst
 .. _top_route_1: top_route_1.rst
 .. _slice-cts-1: slice-cts-1.rst
+.. _slice-signoff-2: slice-signoff-2.rst
+.. _top-eco-1: top-eco-1.rst
+.. _top-signoff-1: top-signoff-1.rst
+.. _flat-timing-1: flat-timing-1.rst
