@@ -1,7 +1,7 @@
-First sign-off of lutx_top
-==========================
+Sign-off of lutx_top
+====================
 
-The top of commit f46d5a1, with the slice of commit 6b53480, was built from a clean checkout at six threads and judged whole by ``signoff run signoff/lutx_top.toml --record``, after the slice's own whole run had passed on the same layout. The run took 53 minutes, most of it in DRC (52 minutes from start to its end, 17 of them in the deck). Its verdict was FAIL: 23 checks passed, and six failed.
+The top of commit f46d5a1, with the slice of commit 6b53480, was built from a clean checkout at six threads and judged whole by ``signoff run signoff/lutx_top.toml --record``, after the slice's own whole run had passed on the same layout. This is the first whole run. The run took 53 minutes, most of it in DRC (52 minutes from start to its end, 17 of them in the deck). Its verdict was FAIL: 23 checks passed, and six failed.
 
 =========== ========= ===============================================================================
 Check       Result    Items or cause
@@ -42,3 +42,33 @@ From the run's log::
     PASS  drc          3 of 3 items passed, 3141 s
     PASS  levels       1 of 1 items passed, 0 s
     SIGNOFF FAIL lutx_top (not signed off): 23 passed; failed: equiv, rtl, crossings, ir, electrical, exceptions; not applicable: frozen, antenna, rebuilt, faults, record
+
+Second run
+----------
+
+The layout that lands is the one of the first run. Its route is that of commit f46d5a1, and the repair stage of commit 51e9a41, with its slew margin and its mending of markers, wrote the same DEF bit for bit. A clean checkout of 51e9a41 rebuilt both levels in CI's test command to the same DEFs of the slice and the top (49 minutes, with every gate and proof passing). The second whole run, with the crossings listed and every open item in ``signoff/pending``, took 44 minutes and wrote the figures of ``lutx_top`` in ``runs/signoff.csv``.
+
+============ ====== ======================================================================
+Check        Result Items or cause
+============ ====== ======================================================================
+crossings    PASS   8 entries; two taken on their reason (the slices' ring reset, the raw reset pins)
+equiv        OPEN   the 66 scan inputs of the slices
+rtl          OPEN   the same 66 inputs
+electrical   OPEN   slew at SS, 9 pins of one net, worst 327.8 ps against 320 ps
+exceptions   OPEN   the ring reset bound through the slices' pins matches no path at the top
+ir           OPEN   VDD 5.34%, VSS 4.96% against 2.0%
+slack        PASS   setup +20.5 ps at SS, hold +11.4 ps at FF
+drc, lvs     PASS
+levels       PASS   the slice's run passed on the same GDS and RTL
+============ ====== ======================================================================
+
+From the run's log::
+
+    OPEN  ir           0 of 2 items passed, 1200 s
+    PASS  lvs          7 of 7 items passed, 1425 s
+    SIGNOFF OPEN lutx_top (not signed off): 24 passed; open: equiv, rtl, ir, electrical, exceptions; not applicable: frozen, antenna, rebuilt, faults, record
+
+Unchecked
+---------
+
+The top's own checks on the same layout: the scan shift through all 17 chains of the routed top and slices passes, the four-state runs of both routed netlists pass, flat timing passes (``flat-timing-1``), the equivalence proof of the routed top passes with the slices' scan inputs taken off, and the SLVT share is 1.1%. The flat clock report fails its own band, with the top's registers 417.6 to 452.3 ps and the slices' 373.8 to 402.7 ps at SS, a spread of 78.5 ps against the band of 37 ps about the mean. The drop analysis rests on an assumed bump array (Implementation plan, section Floorplan).

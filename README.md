@@ -4,7 +4,7 @@ Dziggetai-LUTX is the table-lookup vector expansion pipe of a server CPU's matri
 
 ![Placement of lutx_top with its four slices](runs/lutx_top_place.png)
 
-**The design is not signed off.** The slice passes its whole sign-off (SIGNOFF PASS). The top's whole sign-off fails on the items listed in `signoff/pending`, and flat timing across both levels passes at SS and FF in both modes. The RTL is frozen at commit d54da6f, with the outlines, pins and macro places of both levels saved in `freeze/` (see the plan, section RTL freeze).
+**The design is not signed off.** The slice passes its whole sign-off (SIGNOFF PASS). The top's whole sign-off ends SIGNOFF OPEN, with 24 checks passed and five open (equivalence and RTL comparison at the slices' scan inputs, slew on one net, one timing exception, static IR drop), each listed in `signoff/pending` with its figure. Flat timing across both levels passes at SS and FF in both modes. The RTL is frozen at commit d54da6f, with the outlines, pins and macro places of both levels saved in `freeze/` (see the plan, section RTL freeze).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
