@@ -92,7 +92,7 @@ The slice outline is the synthesized cell area with every flop swapped for its s
 
 The top die follows from the slice. Its height is set by two columns of parts that can't be shortened. The slice is 194.4 um tall because its four overflow-queue macros (46.8 um each) stand in one column along its east edge, with the pitch that their pins and the rails need. The strip above the slices is 69 um tall, set by the horizontal wires that leave the centre (about 512 index bits and 512 table-write bits each way, and the operation) and by the row of operand-queue macros (28 um) along the north edge. The width is set by the four slices in R0 with channels of 9.94 um and 5.18 um of top area at each end, 477.36 um. The die is therefore 477.36 by 265.68 um, 1.80 to 1, which is the rectangle of about 2 to 1 that the requirements ask for.
 
-An exact 2 to 1 would cost area and gain nothing. At the same height it needs a width of 531.36 um, so 54 um of empty top area (14,300 um2, 11% of the die) would be added at the ends, where no logic or wire needs it. At the same width it needs a height of 238.68 um, which leaves a strip of 42 um for the buses and the macro row and doesn't route. The outline and the die area of 126,825 um2 were frozen with the RTL (section RTL freeze), and every later layout is held to them.
+An exact 2 to 1 would cost area and gain nothing. At the same height it needs a width of 531.36 um, so 54 um of empty top area (14,300 um2, 11% of the die) would be added at the ends, where no logic or wire needs it. At the same width it needs a height of 238.68 um, which leaves a strip of 42 um, taken up by the 28 um macro row and the 14 um band of T3 with no room for the buses. The outline and the die area of 126,825 um2 were frozen with the RTL (section RTL freeze), and every later layout is held to them.
 
 The sixteen operand-queue macros stand in one row along the top of the strip, the western eight mirrored so that every pin side faces the centre, with a pin channel on each side. Each bank's 64 operand bits enter on M7 directly above the bank, so an operand bit drops to its port register and its bank, and only one wire per bit travels to the centre. T1, the crossbar and the four T2 groups are held in the 64.8 um gap at the centre of the row, and T3 in a band along the tops of the slices, under each slice's own result pins on M5.
 
