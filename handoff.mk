@@ -1,18 +1,51 @@
 # views for chip integration
 HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES := $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.def \
-    $(TOP)/views/lutx_top.lef $(foreach corner,ss tt ff,$(TOP)/views/lutx_top_$(corner).lib) $(TOP_SDC_PARTS) \
-    $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/route.spef $(SLICE)/final.def \
-    $(SLICE)/views/lutx_slice.lef $(foreach corner,ss tt ff,$(SLICE)/views/lutx_slice_$(corner).lib) $(SLICE_SDC_PARTS) \
-    $(TOP)/chains.tsv $(SLICE)/chains.tsv freeze/lutx_top.floorplan.tsv freeze/lutx_slice.floorplan.tsv
+HANDOFF_WORK := $(BUILD)/handoff_work
 
-.PHONY: handoff
-handoff: $(HANDOFF_FILES)
+.PHONY: handoff pin-tables pin-table-self-test
+
+# signal pins of each routed level, held to the freeze table
+$(HANDOFF_WORK)/%.pins.tsv: $(BUILD)/%/final.def freeze/%.floorplan.tsv scripts/pin_table.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/pin_table.py $< --freeze $(word 2,$^) --out $@
+
+pin-tables: $(HANDOFF_WORK)/lutx_slice.pins.tsv $(HANDOFF_WORK)/lutx_top.pins.tsv
+
+# self-test: rs_grant of the slice moved one M5 track east in a copy of the DEF must fail
+PIN_PLANT := $(HANDOFF_WORK)/planted
+
+pin-table-self-test: $(SLICE)/final.def freeze/lutx_slice.floorplan.tsv scripts/pin_table.py
+	mkdir -p $(PIN_PLANT)
+	awk '/^    - rs_grant \+ NET/ { moved = 1 } moved && /\+ FIXED/ { sub(/\( [0-9]+ /, "( " ($$4 + 48) " "); moved = 0 } { print }' \
+	    $< > $(PIN_PLANT)/lutx_slice.def
+	! cmp -s $< $(PIN_PLANT)/lutx_slice.def
+	if $(PYTHON) scripts/pin_table.py $(PIN_PLANT)/lutx_slice.def --freeze freeze/lutx_slice.floorplan.tsv \
+	    --out $(PIN_PLANT)/lutx_slice.pins.tsv > $(PIN_PLANT)/pin_table.txt 2>&1; then \
+	    echo "pin table self-test: FAIL, the moved pin passed"; exit 1; fi
+	cat $(PIN_PLANT)/pin_table.txt
+	grep -q '^  rs_grant: routed M5 39.612 194.250, frozen M5 39.564 194.250$$' $(PIN_PLANT)/pin_table.txt
+	@echo "pin table self-test: PASS, the moved rs_grant fails the check"
+
+# source=name pairs for each level's folder
+HANDOFF_TOP := $(TOP)/final.gds=lutx_top.gds $(TOP)/final.def=lutx_top.def $(TOP)/views/lutx_top.lef=lutx_top.lef \
+    $(foreach corner,ss tt ff,$(TOP)/views/lutx_top_$(corner).lib=lutx_top_$(corner).lib) \
+    $(TOP)/final.v=lutx_top.v $(TOP)/final.spef=lutx_top.spef \
+    $(foreach part,common func shift,constraints/lutx_top.$(part).sdc=lutx_top.$(part).sdc) \
+    $(HANDOFF_WORK)/lutx_top.pins.tsv=lutx_top.pins.tsv \
+    $(TOP)/chains.tsv=lutx_top.chains.tsv freeze/lutx_top.floorplan.tsv=lutx_top.floorplan.tsv
+HANDOFF_SLICE := $(SLICE)/final.gds=lutx_slice.gds $(SLICE)/final.def=lutx_slice.def \
+    $(SLICE)/views/lutx_slice.lef=lutx_slice.lef \
+    $(foreach corner,ss tt ff,$(SLICE)/views/lutx_slice_$(corner).lib=lutx_slice_$(corner).lib) \
+    $(SLICE)/final.v=lutx_slice.v $(SLICE)/route.spef=lutx_slice.spef \
+    $(foreach part,common func shift,constraints/lutx_slice.$(part).sdc=lutx_slice.$(part).sdc) \
+    $(HANDOFF_WORK)/lutx_slice.pins.tsv=lutx_slice.pins.tsv \
+    $(SLICE)/chains.tsv=lutx_slice.chains.tsv freeze/lutx_slice.floorplan.tsv=lutx_slice.floorplan.tsv
+handoff_sources = $(foreach pair,$(1),$(firstword $(subst =, ,$(pair))))
+
+handoff: $(call handoff_sources,$(HANDOFF_TOP) $(HANDOFF_SLICE)) pin-table-self-test
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/lutx_top $(HANDOFF)/lutx_slice
-	for file in $(filter $(TOP)/% constraints/lutx_top.% freeze/lutx_top.%,$^); do \
-	    cp $$file $(HANDOFF)/lutx_top/$$(basename $$file | sed 's/^final\./lutx_top./; s/^chains\./lutx_top.chains./'); done
-	for file in $(filter $(SLICE)/% constraints/lutx_slice.% freeze/lutx_slice.%,$^); do \
-	    cp $$file $(HANDOFF)/lutx_slice/$$(basename $$file | sed 's/^final\./lutx_slice./; s/^route\./lutx_slice./; s/^chains\./lutx_slice.chains./'); done
+	for pair in $(HANDOFF_TOP); do cp $${pair%%=*} $(HANDOFF)/lutx_top/$${pair#*=}; done
+	for pair in $(HANDOFF_SLICE); do cp $${pair%%=*} $(HANDOFF)/lutx_slice/$${pair#*=}; done
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
