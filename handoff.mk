@@ -4,6 +4,28 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 
 .PHONY: handoff pin-tables pin-table-self-test
 
+# constraints of each mode, written out on the routed level
+# $(call handoff_sdc,DATABASE,SPEF,LIBRARIES,SDC,OUTPUT)
+handoff_sdc = INPUT_DB=$(1) SPEF=$(2) LIBS="$(3)" SDC_FILE=$(4) SDC_OUT=$(5) \
+    $(call PNR_RUN,scripts/handoff_sdc.tcl,$(5:.sdc=.log))
+
+$(HANDOFF_WORK)/lutx_slice.%.sdc: $(SLICE)/final.odb $(SLICE)/route.spef $(SLICE_SDC_PARTS) $(SLOW_LIBS) scripts/handoff_sdc.tcl
+	mkdir -p $(@D)
+	$(call handoff_sdc,$(SLICE)/final.odb,$(SLICE)/route.spef,$(SLOW_LIBS),constraints/lutx_slice.$*.sdc,$@)
+
+$(HANDOFF_WORK)/lutx_top.%.sdc: $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC_PARTS) $(TOP_LIBS) scripts/handoff_sdc.tcl
+	mkdir -p $(@D)
+	$(call handoff_sdc,$(TOP)/final.odb,$(TOP)/final.spef,$(TOP_LIBS),constraints/lutx_top.$*.sdc,$@)
+
+# port budgets of each level, a row for each port, mode and clock
+$(HANDOFF_WORK)/lutx_slice.budgets.tsv: $(SLICE)/views/lutx_slice.lef $(HANDOFF_WORK)/lutx_slice.func.sdc \
+    $(HANDOFF_WORK)/lutx_slice.shift.sdc scripts/budget_table.py
+	$(PYTHON) scripts/budget_table.py --lef $< --mode func=$(word 2,$^) --mode shift=$(word 3,$^) --out $@
+
+$(HANDOFF_WORK)/lutx_top.budgets.tsv: $(TOP)/views/lutx_top.lef $(HANDOFF_WORK)/lutx_top.func.sdc \
+    $(HANDOFF_WORK)/lutx_top.shift.sdc scripts/budget_table.py
+	$(PYTHON) scripts/budget_table.py --lef $< --mode func=$(word 2,$^) --mode shift=$(word 3,$^) --out $@
+
 # signal pins of each routed level, held to the freeze table
 $(HANDOFF_WORK)/%.pins.tsv: $(BUILD)/%/final.def freeze/%.floorplan.tsv scripts/pin_table.py
 	mkdir -p $(@D)
@@ -30,15 +52,13 @@ pin-table-self-test: $(SLICE)/final.def freeze/lutx_slice.floorplan.tsv scripts/
 HANDOFF_TOP := $(TOP)/final.gds=lutx_top.gds $(TOP)/final.def=lutx_top.def $(TOP)/views/lutx_top.lef=lutx_top.lef \
     $(foreach corner,ss tt ff,$(TOP)/views/lutx_top_$(corner).lib=lutx_top_$(corner).lib) \
     $(TOP)/final.v=lutx_top.v $(TOP)/final.spef=lutx_top.spef \
-    $(foreach part,common func shift,constraints/lutx_top.$(part).sdc=lutx_top.$(part).sdc) \
-    $(HANDOFF_WORK)/lutx_top.pins.tsv=lutx_top.pins.tsv \
+    $(foreach name,func.sdc shift.sdc pins.tsv budgets.tsv,$(HANDOFF_WORK)/lutx_top.$(name)=lutx_top.$(name)) \
     $(TOP)/chains.tsv=lutx_top.chains.tsv freeze/lutx_top.floorplan.tsv=lutx_top.floorplan.tsv
 HANDOFF_SLICE := $(SLICE)/final.gds=lutx_slice.gds $(SLICE)/final.def=lutx_slice.def \
     $(SLICE)/views/lutx_slice.lef=lutx_slice.lef \
     $(foreach corner,ss tt ff,$(SLICE)/views/lutx_slice_$(corner).lib=lutx_slice_$(corner).lib) \
     $(SLICE)/final.v=lutx_slice.v $(SLICE)/route.spef=lutx_slice.spef \
-    $(foreach part,common func shift,constraints/lutx_slice.$(part).sdc=lutx_slice.$(part).sdc) \
-    $(HANDOFF_WORK)/lutx_slice.pins.tsv=lutx_slice.pins.tsv \
+    $(foreach name,func.sdc shift.sdc pins.tsv budgets.tsv,$(HANDOFF_WORK)/lutx_slice.$(name)=lutx_slice.$(name)) \
     $(SLICE)/chains.tsv=lutx_slice.chains.tsv freeze/lutx_slice.floorplan.tsv=lutx_slice.floorplan.tsv
 handoff_sources = $(foreach pair,$(1),$(firstword $(subst =, ,$(pair))))
 
