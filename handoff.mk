@@ -48,24 +48,47 @@ pin-table-self-test: $(SLICE)/final.def freeze/lutx_slice.floorplan.tsv scripts/
 	grep -q '^  rs_grant: routed M5 39.612 194.250, frozen M5 39.564 194.250$$' $(PIN_PLANT)/pin_table.txt
 	@echo "pin table self-test: PASS, the moved rs_grant fails the check"
 
+# The clock band of the flat top is an open item, so a report that misses its band alone is
+# taken while signoff/pending lists it. A report without its table still fails.
+$(HANDOFF_WORK)/lutx_top.clock_ss.txt: CLOCK_LIBS = $(SLOW_LIBS)
+$(HANDOFF_WORK)/lutx_top.clock_ff.txt: CLOCK_LIBS = $(FAST_LIBS)
+$(HANDOFF_WORK)/lutx_top.clock_%.txt: $(TOP_CLOCK_NETLISTS) $(TOP)/final.spef $(SLICE)/route.spef scripts/clock_report.tcl signoff/pending
+	mkdir -p $(@D)
+	( NETLISTS="$(TOP_CLOCK_NETLISTS)" DESIGN=lutx_top SPEF="$(TOP_CLOCK_SPEF)" LIBS="$(CLOCK_LIBS)" CORNER=$* SDC_FILE=$(TOP_SDC) \
+	    REPORT=$@ $(call PNR_RUN,scripts/clock_report.tcl,$(@:.txt=.log)) ) \
+	    || { grep -q 'lie outside the band' $@ && grep -q '^flat_clock_band ' signoff/pending; }
+
+# workload figures and latency from the sign-off's bench check on the RTL, in a folder of its own
+HANDOFF_BENCH := $(HANDOFF_WORK)/bench
+BENCH_INPUTS := $(call design_files,lutx_top) $(wildcard tb/*.sv tests/cases/* models/*.v) designs/lutx_top.json \
+    signoff/lutx_top.toml signoff/lutx_top.limits.toml signoff/lutx_top.bumps.toml
+
+$(HANDOFF_BENCH)/report.json: $(BENCH_INPUTS)
+	$(SIGNOFF) run signoff/lutx_top.toml --only bench --out $(HANDOFF_BENCH)
+
 # source=name pairs for each level's folder
 HANDOFF_TOP := $(TOP)/final.gds=lutx_top.gds $(TOP)/final.def=lutx_top.def $(TOP)/views/lutx_top.lef=lutx_top.lef \
     $(foreach corner,ss tt ff,$(TOP)/views/lutx_top_$(corner).lib=lutx_top_$(corner).lib) \
     $(TOP)/final.v=lutx_top.v $(TOP)/final.spef=lutx_top.spef \
-    $(foreach name,func.sdc shift.sdc pins.tsv budgets.tsv,$(HANDOFF_WORK)/lutx_top.$(name)=lutx_top.$(name)) \
-    $(TOP)/chains.tsv=lutx_top.chains.tsv freeze/lutx_top.floorplan.tsv=lutx_top.floorplan.tsv
+    $(foreach name,func.sdc shift.sdc pins.tsv budgets.tsv clock_ss.txt clock_ff.txt,$(HANDOFF_WORK)/lutx_top.$(name)=lutx_top.$(name)) \
+    $(TOP)/chains.tsv=lutx_top.chains.tsv freeze/lutx_top.floorplan.tsv=lutx_top.floorplan.tsv \
+    signoff/lutx_top.bumps.toml=lutx_top.bumps.toml
 HANDOFF_SLICE := $(SLICE)/final.gds=lutx_slice.gds $(SLICE)/final.def=lutx_slice.def \
     $(SLICE)/views/lutx_slice.lef=lutx_slice.lef \
     $(foreach corner,ss tt ff,$(SLICE)/views/lutx_slice_$(corner).lib=lutx_slice_$(corner).lib) \
     $(SLICE)/final.v=lutx_slice.v $(SLICE)/route.spef=lutx_slice.spef \
     $(foreach name,func.sdc shift.sdc pins.tsv budgets.tsv,$(HANDOFF_WORK)/lutx_slice.$(name)=lutx_slice.$(name)) \
     $(SLICE)/chains.tsv=lutx_slice.chains.tsv freeze/lutx_slice.floorplan.tsv=lutx_slice.floorplan.tsv
+HANDOFF_DOCS := doc/integration.rst=integration.rst doc/budgets.rst=budgets.rst
 handoff_sources = $(foreach pair,$(1),$(firstword $(subst =, ,$(pair))))
 
-handoff: $(call handoff_sources,$(HANDOFF_TOP) $(HANDOFF_SLICE)) pin-table-self-test
+handoff: $(call handoff_sources,$(HANDOFF_TOP) $(HANDOFF_SLICE) $(HANDOFF_DOCS)) $(HANDOFF_BENCH)/report.json \
+    signoff/pending scripts/handoff_note.py pin-table-self-test
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/lutx_top $(HANDOFF)/lutx_slice
 	for pair in $(HANDOFF_TOP); do cp $${pair%%=*} $(HANDOFF)/lutx_top/$${pair#*=}; done
 	for pair in $(HANDOFF_SLICE); do cp $${pair%%=*} $(HANDOFF)/lutx_slice/$${pair#*=}; done
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
+	for pair in $(HANDOFF_DOCS); do cp $${pair%%=*} $(HANDOFF)/$${pair#*=}; done
+	$(PYTHON) scripts/handoff_note.py $(HANDOFF) --bench $(HANDOFF_BENCH) --pending signoff/pending \
+	    --clock-reports $(HANDOFF_WORK)/lutx_top.clock_ss.txt $(HANDOFF_WORK)/lutx_top.clock_ff.txt \
+	    --pin-tables $(HANDOFF_WORK)/lutx_top.pins.tsv $(HANDOFF_WORK)/lutx_slice.pins.tsv --pin-self-test $(PIN_PLANT)/pin_table.txt
