@@ -95,6 +95,8 @@ Ports                           Source or destination            Wire, far and n
 
 ``test_mode`` is held by case analysis, at 0 in the functional mode and at 1 in the shift mode, so it has no budget.
 
+These budgets stand in the sign-off configuration of the slice and in its constraints. ``make handoff`` writes them for every port, mode and clock into ``lutx_slice.budgets.tsv`` from the constraints of each mode as the layout tool reads them on the routed slice (Integration of lutx_top, section Port budgets of the slice).
+
 Crossings
 ~~~~~~~~~
 

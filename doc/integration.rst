@@ -3,52 +3,32 @@ Integration of lutx_top
 
 ``lutx_top`` is a hardened block of 477.36 by 265.68 um in ASAP7 that serves one matrix unit of the chip. It contains four instances of the partition ``lutx_slice`` (``u_slice_0`` to ``u_slice_3`` from west to east), sixteen ``fakeregfile_64x64`` macros in the strip above the slices and four ``fakeram7_64x256`` macros in each slice. It runs ``clk`` at 740 ps and the control ring at 10 ns. The register file lies to its north, the sequencer to its west, and the control ring passes through it from the neighbour on the west to the neighbour on the east. The behaviour at the ports is specified in the Interface of lutx_top, and the floorplan and clocking are derived in the Implementation plan of Dziggetai-LUTX.
 
-Hand-off files
---------------
+The design is not signed off, and the items that are still open are listed at the end of this document.
 
-``make handoff`` builds whatever of the hand-off is missing or out of date and copies it into ``build/handoff``, with a folder for each level (``lutx_top`` and ``lutx_slice``). Files that the flow names ``final`` or ``route`` are renamed after their level. ``SHA256SUMS`` at the root of the folder holds the checksums of the other files, so a copy is checked with ``sha256sum -c SHA256SUMS`` run in the folder.
+Placement
+---------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
+The block is placed in R0, with the register file's edge to the north. Its pins lie on the kit's tracks, counted from the block's origin (M4 on a pitch of 0.048 um with an offset of 0.012 um in y, M5 on 0.048 um with 0.012 um in x, M7 on 0.064 um with 0.016 um in x). With the chip's tracks at the same offsets, the origin must therefore lie on a multiple of 0.192 um in x and 0.048 um in y. The pin sides follow the neighbours, so the block is not meant to be mirrored or rotated.
 
-   * - File in each level's folder
-     - Contents
-   * - ``LEVEL.gds``
-     - routed layout, the top's with the slices' layout and the kit's cells merged in
-   * - ``LEVEL.lef``
-     - abstract of the routed level, with pins and obstructions
-   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - timing views at SS, TT and FF
-   * - ``LEVEL.v``
-     - routed netlist, without fillers, taps, decaps and supply pins
-   * - ``LEVEL.spef``
-     - parasitics of the routed level from the flow's extraction
-   * - ``LEVEL.def``
-     - routed layout in DEF
-   * - ``LEVEL.common.sdc``, ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - constraints of the functional and the shift mode
-   * - ``LEVEL.floorplan.tsv``
-     - freeze table of the outline, the signal pins and the macro places
-   * - ``LEVEL.chains.tsv``
-     - scan chains of the level, each element in order with its clock and the inversion at its input
+The core margin is 1.08 um. The slices stand flush with the bottom of the core, with channels of 9.94 um between them, and the strip above them runs from y = 195.48 um to the top of the core at 264.6 um. It holds the top's logic and the row of register files, whose western eight are mirrored so that every macro's pins face the centre.
 
-``LEVEL`` stands for ``lutx_top`` or ``lutx_slice``. The chip reads the top's files. The slice's files are given for a flat analysis and for checks of the merged layout.
+=========================================== ===================== =========================== ===========
+Instance                                    Master                Origin (um)                 Orientation
+=========================================== ===================== =========================== ===========
+``u_slice_0``                               ``lutx_slice``        5.184, 1.080                R0
+``u_slice_1``                               ``lutx_slice``        124.416, 1.080              R0
+``u_slice_2``                               ``lutx_slice``        243.648, 1.080              R0
+``u_slice_3``                               ``lutx_slice``        362.880, 1.080              R0
+``u_issue.u_opq.g_ram[0:7].u_ram.u_macro``  ``fakeregfile_64x64`` 87.426 to 191.214, 235.440  MY
+``u_issue.u_opq.g_ram[8:15].u_ram.u_macro`` ``fakeregfile_64x64`` 277.560 to 381.294, 235.440 R0
+=========================================== ===================== =========================== ===========
 
-The kit has no layout for the two memories, so both GDS files hold ``fakeregfile_64x64`` and ``fakeram7_64x256`` as empty cells, placed and named as in the DEF. Their layout must be added at chip assembly.
+The place of every macro is given in the freeze table. The kit has no layout for the two memories, so both GDS files hold ``fakeregfile_64x64`` and ``fakeram7_64x256`` as empty cells, placed and named as in the DEF. Their layout must be added at chip assembly.
 
-The timing views are written from the routed database with the functional constraints, one corner in each session, because with several corners loaded every view would take the slow clock to output. The constraints are read without ``set_driving_cell``, since a timing model counts the clock port's driving cell into every arc. Clocks are propagated, so the arcs from ``clk`` and ``ring_clk`` include the block's insertion delay. The top's view of a corner is built on the slice's view of the same corner. The memories have typical views only, and the constraints derate them by 10% at each corner. The shift mode has no view.
+The top routes signals on M2 to M7 and clocks on M4 to M7, and the slices route signals on M2 to M6. M1 holds only the shapes of the cells, and M8 and M9 carry power alone. The abstract obstructs every layer from M1 to M9 over the whole outline, so the chip's signal routes go around the block and reach its pins from outside the outline. The supply pins on M9 lie under that obstruction and are reached from the bumps above them.
 
-The SPEF files come from the flow's extraction, not from that of sign-off. A flat analysis links ``lutx_slice.v`` in each of the four instances and reads ``lutx_slice.spef`` once for each instance beside ``lutx_top.spef``, as in Project checks, section Flat timing.
-
-The constraints are read through ``LEVEL.func.sdc`` or ``LEVEL.shift.sdc``, which set the variables of their mode and source ``LEVEL.common.sdc`` from their own folder. The common part takes its port reference from the clock arrival procedures of the sign-off installation (``at_mean_arrival``), which must be present where the files are read.
-
-The freeze tables are written at RTL freeze by ``make freeze-snapshot`` into the repository's ``freeze`` folder, and ``make freeze-check`` compares each routed DEF with them. ``make handoff`` copies them with the rest. The port budgets of the slice are derived in Budgets of lutx_slice. The throughput measured by the testbench's workload run is reported in the README's table of targets.
-
-Outline and pins
-----------------
-
-The die is 477.36 by 265.68 um (1.80 to 1), with a core margin of 1.08 um. The slices stand in R0, flush with the bottom of the core at x = 5.184, 124.416, 243.648 and 362.88 um, with channels of 9.94 um between them. The strip above them runs from y = 195.48 um to the top of the core at 264.6 um and holds the top's logic and the row of register files.
+Pins
+----
 
 The signal pins are 0.3 um long, lie on tracks of their layers and touch the die edge. The pins on the west and east edges step ten M4 tracks (0.48 um) and lie within the height of the strip.
 
@@ -93,39 +73,71 @@ The signal pins are 0.3 um long, lie on tracks of their layers and touch the die
      - M4
      - upwards from 2 um above the bottom of the strip
 
-Within a bus the pins follow the order of the bits, from bit 0. The exact centre and layer of each pin are those of the freeze table and the LEF.
-
-The top routes signals on M2 to M7 and clocks on M4 to M7, and the slices route signals on M2 to M6. M1 holds only the shapes of the cells. M8 and M9 carry power alone. The abstract is written with each occupied layer obstructed over the whole outline. The grid occupies M1 to M9, so the chip's signal routes go around the block and reach its pins from outside the outline.
+Within a bus the pins follow the order of the bits, from bit 0. The pin table of each level (``LEVEL.pins.tsv``) gives every signal pin with its direction, layer, edge and centre in um, in order along the edges clockwise from the north-west corner. It is written from the routed DEF and must equal the freeze table in name, layer and centre, or ``make handoff`` stops. The top has 5,137 pins on the north edge, 64 on the west and 25 on the east, and the slice has all of its 1,857 pins on its north edge.
 
 Power
 -----
 
-The supply pins are the M9 straps of ``VDD`` and ``VSS``. They are 2.0 um wide and run north to south over the whole die, the two rails alternating 5.4 um apart, so each rail has a strap every 10.8 um. M8 straps of the same width and pitch lie below them, M7 straps over the whole die join the slices' M6 supply pins, and M1 and M2 rails with M5 and M6 straps feed the cells of the top. The grid is defined by ``flow/lutx_top/pdn.tcl``.
+The supply pins are the M9 straps of ``VDD`` and ``VSS``, 45 straps of each rail in the abstract. They are 2.0 um wide and run north to south over the whole die, the two rails alternating 5.4 um apart, so each rail has a strap every 10.8 um. M8 straps of the same width and pitch lie below them, M7 straps over the whole die join the slices' M6 supply pins, and M1 and M2 rails with M5 and M6 straps feed the cells of the top. The chip should take the pitch and offset of the straps as fixed.
 
-The chip's bump map is not known to the block. The drop analysis of the top therefore assumes an array of 16 um bumps on a 40 um pitch over the whole die, centred on it, with ``VDD`` and ``VSS`` alternating as on a chessboard. Each rail then has a bump every 56.6 um on the diagonals, which makes 12 by 7 bumps, 42 on each rail, over this die. The feed points under each bump are listed in ``signoff/lutx_top.bumps.toml``. The chip must give the block at least this density of bumps on each rail.
+The chip's bump map is not known to the block. The drop analysis of the top therefore assumes an array of 16 um bumps on a 40 um pitch over the whole die, centred on it, with ``VDD`` and ``VSS`` alternating as on a chessboard. Each rail then has a bump every 56.6 um on the diagonals, which makes 12 by 7 bumps, 42 on each rail, over this die. The feed points under each bump are listed in ``lutx_top.bumps.toml``. The chip must give the block at least this density of bumps on each rail.
 
-The static drop allowed is 3% of the supply per rail, shared as 2.0% from the bumps to the slice pins and 1.0% inside each slice. The analysis counts 3.0 mW for each ``fakeram7_64x256`` and 1.5 mW for each ``fakeregfile_64x64``.
+The static drop allowed is 3% of the supply per rail. The two levels add, so the limit is shared between them.
 
-Clocks and resets
------------------
+======================= ===== ========================== =================== ==============================
+Part of the rail        Share Last measured              Run                 Final sign-off
+======================= ===== ========================== =================== ==============================
+bumps to the slice pins 2.0%  5.34% on VDD, 4.96% on VSS ``top-signoff-1``   release run of the top, open
+inside each slice       1.0%  0.58%                      ``slice-signoff-2`` release run of the slice, open
+======================= ===== ========================== =================== ==============================
 
-============== ========== ===== ============================================================================
+The top's run counted 8.85 mW for each register file, where the locked limits now count the specification's 1.5 mW, so the top's drop has to be measured again. The shares of the final sign-off come from the release run of each level (``signoff run --release``), which has not been made. Both stay open until then. Sign-off's power figure for the workload run is 418.5 mW for ``lutx_top`` (``top-signoff-1``, with the register files at 8.85 mW) and 56.1 mW for ``lutx_slice`` (``slice-signoff-2``).
+
+Clocks
+------
+
+============== ========== ===== =========================================================================
 Port           Edge       Layer Use
-============== ========== ===== ============================================================================
+============== ========== ===== =========================================================================
 ``clk``        north      M7    pipe clock, 740 ps in the functional mode and 10 ns in the shift mode
 ``ring_clk``   west       M4    control ring clock, 10 ns, asynchronous to ``clk``
+============== ========== ===== =========================================================================
+
+``clk`` enters at the centre of the north edge and reaches each slice at the middle of its pin row. ``ring_clk`` enters low on the west edge, beside the ring input. The crossings between the two clocks lie inside the block and are synchronized there, so the chip does not relate them. Clocks are propagated in the timing views, so the arcs from ``clk`` and ``ring_clk`` include the block's insertion delay.
+
+The insertion delay below runs from each clock pin to the clock pins of the registers, midway between the early and the late arrival. It was measured flat, with the routed slice in each of the four instances and the flow's parasitics of both levels, one corner a session. The skew is the spread of the arrivals over the registers named.
+
+============ ====== ================= ============== ============== =========
+Clock        Corner Registers         Insertion (ps) Mean (ps)      Skew (ps)
+============ ====== ================= ============== ============== =========
+``clk``      SS     all, 37,313       373.8 to 452.3 402.7          78.5
+``clk``      SS     top alone, 9,169  417.6 to 452.3 440.6          34.6
+``clk``      SS     each slice, 7,036 373.8 to 415.7 381.5 to 402.1 21.3
+``clk``      FF     all, 37,313       226.2 to 269.4 246.0          43.2
+``clk``      FF     top alone, 9,169  243.9 to 269.4 258.2          25.5
+``clk``      FF     each slice, 7,036 226.2 to 264.5 232.4 to 254.7 16.0
+``ring_clk`` SS     all, 500          265.0 to 276.6 272.1          11.6
+``ring_clk`` FF     all, 500          158.4 to 172.7 164.1          14.3
+============ ====== ================= ============== ============== =========
+
+The reports are ``lutx_top.clock_ss.txt`` and ``lutx_top.clock_ff.txt`` of the hand-off, with a row for each instance and for the macros. The top's registers lie later than the slices', so at SS the spread of ``clk`` over all registers is 78.5 ps, 49.6 ps past the project's band of 37 ps about the mean. Flat timing passes with this spread, and the item stays open. Sign-off, which times each level alone, reads a skew of 21.9 ps in the slice and 33.2 ps at the top.
+
+The port budgets count from the mean clock arrival at the block's registers, which the constraints take from the register nearest that mean. A chip that times the block by its Liberty view gets the insertion delay in the arcs and needs no clock latency of its own for the block.
+
+Resets
+------
+
+============== ========== ===== =========================================================================
+Port           Edge       Layer Use
+============== ========== ===== =========================================================================
 ``rst_n``      west       M4    reset of the ``clk`` domain, active low, asynchronous
 ``ring_rst_n`` west       M4    reset of the ``ring_clk`` domain, active low, asynchronous
-============== ========== ===== ============================================================================
+============== ========== ===== =========================================================================
 
-``clk`` enters at the centre of the north edge and reaches each slice at the middle of its pin row. ``ring_clk`` enters low on the west edge, beside the ring input. The crossings between the two clocks lie inside the block and are synchronized there, so the chip does not relate them. The slice's insertion delay is about 260 ps at SS, with a spread of 25 ps. The top's insertion delay is measured by ``make top-clock-report``, which writes ``clock_report_slow.txt`` and ``clock_report_fast.txt`` in the top's build folder. The timing views include it.
-
-Each reset enters a two-flop synchronizer in the strip near its pin (``u_reset`` for ``rst_n`` and ``u_ring_reset`` for ``ring_rst_n``). The constraints bound the path from each pin to the first stage by one ``clk`` period and owe no hold time to either clock, so the chip can drive the resets without reference to either clock. With ``test_mode`` high the two pins reset their domains directly, past the synchronizers. The order of the resets at power-up, the effect of each and the bound on ``ring_clk`` relative to ``clk`` are given in the Interface of lutx_top, section Resets.
+Each reset enters a two-flop synchronizer in the strip near its pin (``u_reset`` for ``rst_n`` and ``u_ring_reset`` for ``ring_rst_n``). The constraints bound the path from each pin to the first stage by one ``clk`` period (740 ps) and owe no hold time to either clock, so the chip can drive the resets without reference to either clock. With ``test_mode`` high the two pins reset their domains directly, past the synchronizers. Both resets must be asserted together at power-up. The effect of each reset, the first cycle in which the ports take transfers again and the bound on ``ring_clk`` relative to ``clk`` are given in the Interface of lutx_top, section Resets.
 
 Test
 ----
-
-The block has 17 scan chains. Chains 0 to 15 shift on ``clk`` from ``scan_in[15:0]`` to ``scan_out[15:0]``, and chain 16 shifts on ``ring_clk`` from ``scan_in[16]`` to ``scan_out[16]``. The chains pass through the slices. Their order and polarity are given by the netlist (Interface of lutx_top, section Test).
 
 The chip's test controller holds ``test_mode`` and ``scan_en`` for the whole of a mode. The constraints hold both pins by case analysis, so neither has a timing budget.
 
@@ -138,10 +150,36 @@ shift   1             1           10 ns        10 ns
 
 These are the only two modes of the constraints. A capture cycle with ``test_mode`` high is not a separate mode and is not timed.
 
+The block has 17 scan chains of muxed scan flops. The chains on ``clk`` pass through all four slices and take 571 to 576 of the top's own flops and 439 or 440 from each slice. The chain on ``ring_clk`` takes 104 flops of the top and 99 from each slice. The library's scan flop has an inverting output, so a chain's contents are inverted at some flops, and the order and polarity of every element are given by ``lutx_top.chains.tsv``. The column Inverted is 1 where a bit arrives at ``scan_out`` inverted. No chain holds a lockup latch, and a full load takes 2,335 shift cycles.
+
+===== ============ =============== ================ ===== ========
+Chain Clock        Input           Output           Flops Inverted
+===== ============ =============== ================ ===== ========
+0     ``clk``      ``scan_in[0]``  ``scan_out[0]``  2,327 1
+1     ``clk``      ``scan_in[1]``  ``scan_out[1]``  2,333 1
+2     ``clk``      ``scan_in[2]``  ``scan_out[2]``  2,334 0
+3     ``clk``      ``scan_in[3]``  ``scan_out[3]``  2,332 0
+4     ``clk``      ``scan_in[4]``  ``scan_out[4]``  2,329 1
+5     ``clk``      ``scan_in[5]``  ``scan_out[5]``  2,334 0
+6     ``clk``      ``scan_in[6]``  ``scan_out[6]``  2,332 0
+7     ``clk``      ``scan_in[7]``  ``scan_out[7]``  2,335 1
+8     ``clk``      ``scan_in[8]``  ``scan_out[8]``  2,328 0
+9     ``clk``      ``scan_in[9]``  ``scan_out[9]``  2,332 0
+10    ``clk``      ``scan_in[10]`` ``scan_out[10]`` 2,334 0
+11    ``clk``      ``scan_in[11]`` ``scan_out[11]`` 2,333 1
+12    ``clk``      ``scan_in[12]`` ``scan_out[12]`` 2,328 0
+13    ``clk``      ``scan_in[13]`` ``scan_out[13]`` 2,334 0
+14    ``clk``      ``scan_in[14]`` ``scan_out[14]`` 2,333 1
+15    ``clk``      ``scan_in[15]`` ``scan_out[15]`` 2,335 1
+16    ``ring_clk`` ``scan_in[16]`` ``scan_out[16]`` 500   0
+===== ============ =============== ================ ===== ========
+
+The scan shift check simulates every chain of the routed netlists (Project checks, section Scan shift).
+
 Interface timing
 ----------------
 
-The block is timed for setup at SS (0.63 V, 100 C) and for hold at SS and FF, with 25 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation. The budgets of the register file, sequencer and ring ports are those of the locked limits in ``signoff/lutx_top.limits.toml``, and those of the scan ports are set in ``signoff/lutx_top.toml``. An input delay is the latest time at which an input may arrive at the pin, and an output delay is the time that the chip may take from the pin to its capturing register. Both count from the mean clock arrival at the registers of the block, which the constraints take from the register nearest that mean. The minimum is 0 on all ports, so an input must not change before the clock edge at the block's registers, and the chip must close hold for an output that changes right after it.
+The block is timed for setup at SS (0.63 V, 100 C) and for hold at SS and FF, with 25 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation. An input delay is the latest time at which an input may arrive at the pin, and an output delay is the time that the chip may take from the pin to its capturing register. Both count from the mean clock arrival at the registers of the block. The minimum is 0 on all ports, so an input must not change before the clock edge at the block's registers, and the chip must close hold for an output that changes right after it.
 
 Each input, the clocks included, is assumed to be driven by ``BUFx4_ASAP7_75t_L``, whose delay the timer adds to the input delay, and each output to drive 4 fF. A weaker driver or a larger load than these is not covered by the block's sign-off.
 
@@ -195,19 +233,147 @@ Each input, the clocks included, is assumed to be driven by ``BUFx4_ASAP7_75t_L`
      - 4,000
      - func, shift
 
-``rst_n`` and ``ring_rst_n`` are asynchronous and have no budget, and ``test_mode`` and ``scan_en`` are held constant. Between two blocks that both keep the ring budgets, 2.0 ns of the 10 ns period is left for the wire between them and for the skew of ``ring_clk``.
+``rst_n`` and ``ring_rst_n`` are bounded as described in the section Resets, and ``test_mode`` and ``scan_en`` are held constant. Between two blocks that both keep the ring budgets, 2.0 ns of the 10 ns period is left for the wire between them and for the skew of ``ring_clk``. The budgets of the register file, sequencer and ring ports are the specification's, and those of the scan ports are set in the sign-off configuration of the top.
+
+The budget table of each level (``LEVEL.budgets.tsv``) gives the same figures for a script, one row for each port, mode and clock, with the columns below. It is generated by ``scripts/budget_table.py`` from the level's constraints as the layout tool writes them out for each mode.
+
+========= ====================================================================================================================================
+Column    Contents
+========= ====================================================================================================================================
+port      port name
+direction ``input`` or ``output``
+mode      ``func`` or ``shift``
+kind      ``data`` for a delay on a clock, ``clock``, ``held`` under case analysis, or ``bound`` for a maximum delay from the pin without hold
+clock     clock of the delay or of the bound, or the clock that the port defines
+min_ps    minimum input or output delay
+max_ps    maximum input or output delay, or the bound
+held      value under case analysis
+driver    driving cell of an input
+load_ff   load on an output
+========= ====================================================================================================================================
+
+Port budgets of the slice
+-------------------------
+
+The four slices share one set of port budgets, derived from the top floorplan in Budgets of lutx_slice and set in the sign-off configuration of the slice. ``lutx_slice.budgets.tsv`` lists them by port. Flat timing across both levels confirms them for every port group of every instance (``flat-timing-1``), and the chip needs them only for a flat analysis of its own.
+
+================================ ============ =========== =========== ===========
+Ports                            Clock        Input (ps)  Output (ps) Modes
+================================ ============ =========== =========== ===========
+``ix_*``, ``tw_*``, ``rs_grant`` ``clk``      40 to 350               func, shift
+``rst_n``                        ``clk``      40 to 450               func, shift
+``rs_valid``, ``rs_data``        ``clk``                  -12 to 200  func, shift
+``ring_in``, ``ring_rst_n``      ``ring_clk`` 40 to 4,000             func, shift
+``ring_out``                     ``ring_clk``             0 to 4,000  func, shift
+``scan_in[15:0]``, ``scan_en``   ``clk``      0 to 300                func
+``scan_out[15:0]``               ``clk``                  0 to 300    func
+``scan_in[15:0]``                ``clk``      0 to 4,000              shift
+``scan_out[15:0]``               ``clk``                  0 to 4,000  shift
+``scan_in[16]``                  ``ring_clk`` 0 to 4,000              func, shift
+``scan_out[16]``                 ``ring_clk``             0 to 4,000  func, shift
+================================ ============ =========== =========== ===========
+
+``ring_rst_n`` is also bounded to 4,740 ps from the ring clock edge at the top into the slice's ``clk`` registers, and ``test_mode`` is held by case analysis in both modes, as is ``scan_en`` in the shift mode.
+
+Throughput and latency
+----------------------
+
+The workload run of the top's testbench streams back-to-back four-vector lookups with every beat granted. It measured 4,096 result bits per cycle over a window of 1,200 cycles with 32 lanes in each slice, against the required 4,096 (and the goal of at least 2,048). The testbench holds every uncontended beat to the latency of 6 cycles from the operand port register to the result port register, and the run checked 1,500 beats with no error. The hand-off note copies the FIGURE lines and the latency line from the log of that run, which is the sign-off's bench check on the RTL that ``make handoff`` starts.
 
 Protocol
 --------
 
 The transfers at the ports are specified in the Interface of lutx_top. The register file's side is covered by the sections Pairing and function, Result port (with its ready latency), Latency and Flow control, and the sequencer's by the sections Operation format and Flow control. The control ring is covered by the sections Control ring and Lane enables, and the cases in which requests meet by the section Requests that meet.
 
+Hand-off files
+--------------
+
+``make handoff`` builds whatever of the hand-off is missing or out of date through the flow's own rules and copies it into ``build/handoff``, with a folder for each level (``lutx_top`` and ``lutx_slice``). The chip reads the top's files. The slice's files are given for a flat analysis and for checks of the merged layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File in each level's folder
+     - Contents
+   * - ``LEVEL.gds``
+     - routed layout, the top's with the slices' layout and the kit's cells merged in
+   * - ``LEVEL.lef``
+     - abstract of the routed level with its signal pins, its supply pins and its obstructions (the slice's as the top places it)
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing views at SS, TT and FF
+   * - ``LEVEL.v``
+     - routed netlist without fillers, taps, decaps and supply pins, the top's with the slices as instances
+   * - ``LEVEL.spef``
+     - parasitics of the routed level from the flow's extraction
+   * - ``LEVEL.def``
+     - routed layout in DEF
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of the functional and the shift mode, written out on the routed level
+   * - ``LEVEL.pins.tsv``
+     - signal pins in order along the edges, with layer, edge and centre
+   * - ``LEVEL.budgets.tsv``
+     - port budgets by port, mode and clock
+   * - ``LEVEL.floorplan.tsv``
+     - freeze table of the outline, the signal pins and the macro places
+   * - ``LEVEL.chains.tsv``
+     - scan chains of the level, each element in order with its clock and the inversion at its input
+   * - ``lutx_top.clock_ss.txt``, ``lutx_top.clock_ff.txt``
+     - flat clock insertion delay of both clocks at SS and FF
+   * - ``lutx_top.bumps.toml``
+     - feed points under the bumps that the drop analysis assumes
+
+``LEVEL`` stands for ``lutx_top`` or ``lutx_slice``. Beside the two folders, ``README.rst`` is the note of the hand-off, ``integration.rst`` and ``budgets.rst`` are this document and Budgets of lutx_slice, and ``bench`` holds the log of the workload run and the report of the bench check. ``MANIFEST.tsv`` lists every file with its size, its SHA-256 and the commit from which ``make handoff`` built it or found it up to date, and ``SHA256SUMS`` checks a copy with ``sha256sum -c SHA256SUMS`` run in the folder. A commit that ends in ``-dirty`` had uncommitted changes.
+
+Each timing view is written from the routed database with the functional constraints, in a session with one corner loaded, because with several corners loaded every view would take the slow clock to output. The constraints are read without ``set_driving_cell``, since a timing model counts the clock port's driving cell into every arc. The top's view of a corner is built on the slice's view of the same corner. The memories have typical views only, and the constraints derate them by 10% at each corner. The shift mode has no view.
+
+====== ============= ========================================== ======================================
+Corner Conditions    Timing views                               Parasitics
+====== ============= ========================================== ======================================
+SS     0.63 V, 100 C ``lutx_top_ss.lib``, ``lutx_slice_ss.lib`` ``lutx_top.spef``, ``lutx_slice.spef``
+TT     0.70 V, 25 C  ``lutx_top_tt.lib``, ``lutx_slice_tt.lib`` ``lutx_top.spef``, ``lutx_slice.spef``
+FF     0.77 V, 0 C   ``lutx_top_ff.lib``, ``lutx_slice_ff.lib`` ``lutx_top.spef``, ``lutx_slice.spef``
+====== ============= ========================================== ======================================
+
+The kit has one set of extraction rules, so each level has one SPEF, which serves every corner. The SPEF files come from the flow's extraction, not from that of sign-off. A flat analysis links ``lutx_slice.v`` in each of the four instances and reads ``lutx_slice.spef`` once for each instance beside ``lutx_top.spef``, as in Project checks, section Flat timing.
+
+The constraints of each mode are written out by the layout tool from the routed database of the level and its SPEF. The sources count the port budgets from a register near the mean clock arrival, which they find through the clock arrival procedures of the sign-off installation (``at_mean_arrival``). In the written files that register is a plain ``-reference_pin``, so they can be read anywhere. Times are in ps and capacitances in fF, the units of the kit's libraries.
+
 Frozen items
 ------------
 
-The outline, the signal pins and the places of the slices and memories are frozen at RTL freeze. Each freeze table has a row for the design, one for the outline in um, one for each signal pin with its layer and centre in um, and one for each slice and memory with its master, place and orientation. The block is done when sign-off passes with the outline and pins unchanged since RTL freeze, so the chip must not move, resize, add or remove a pin, change the outline or route into the block. The supply straps are not in the tables. They follow from the pitch and offset of the grid, which the chip should also take as fixed.
+The outline, the signal pins and the places of the slices and memories are frozen at RTL freeze. Each freeze table has a row for the design, one for the outline in um, one for each signal pin with its layer and centre in um, and one for each slice and memory with its master, place and orientation. ``make freeze-check`` compares each routed DEF with them, and ``make handoff`` holds the pin tables to them. The block is done when sign-off passes with the outline and pins unchanged since RTL freeze, so the chip must not move, resize, add or remove a pin, change the outline or route into the block. The supply straps are not in the tables.
 
-Open items at hand-off
-----------------------
+Open items
+----------
 
-The items that are still open when the block is handed over are listed in ``signoff/pending``, one row each, and in the README's table of targets, where a figure that has not been measured is marked as not run. A chip team should read both with each new hand-off.
+The items below are open at this hand-off. All but the last have a row in ``signoff/pending`` with their figure, and the hand-off note copies that file as it stands at the commit of the hand-off. A chip team should read both with each new hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Item
+     - Figure and cause
+     - Effect on the chip
+   * - ``lutx_top:equiv:macros``, ``lutx_top:rtl:macros``
+     - 66 of 5,532 inputs of the slices differ from the synthesized netlist and the RTL. They are the slices' ``scan_in`` pins, which the stitching by location drives from the top's flops. The project's own proof shows the routed top equal to the RTL with ``scan_en`` low.
+     - none in the functional mode, and the scan order is given by ``lutx_top.chains.tsv``
+   * - ``lutx_top:electrical:slew/*/SS``
+     - 9 pins of one net read 327.8 ps of slew at SS on sign-off's extraction, against the limit of 320 ps. The flow's extraction reads the net under the limit.
+     - none at the ports
+   * - ``lutx_top:exceptions:paths``
+     - The bound on the ring reset through the slices' ``ring_rst_n`` serves flat timing and matches no path at the top, where the slice is a timing view.
+     - none
+   * - ``lutx_top:ir:*``
+     - 5.34% on ``VDD`` and 4.96% on ``VSS`` against the top's share of 2.0%, with the register files counted at 8.85 mW each
+     - the block's drop share is not met, and the final figure comes from the release run
+   * - ``flat_clock_band``
+     - The ``clk`` registers span 373.8 to 452.3 ps at SS flat, 49.6 ps past the project's band of 37 ps about the mean, because the top's registers lie later than the slices'.
+     - none at the ports, since the budgets count from the mean arrival
+   * - ``outline_ratio``
+     - The die is 1.80 to 1 against the required 2 to 1 or so, because the slice came out 109.3 um wide at 58%.
+     - the footprint is 477.36 by 265.68 um
+   * - release run
+     - The slice passed its whole sign-off (``slice-signoff-2``) and the top's ended OPEN (``top-signoff-1``). The drop shares of both levels in the final sign-off come from the release run, which has not been made.
+     - the views may change with the final layout, though the outline and pins are frozen
