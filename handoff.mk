@@ -4,6 +4,11 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 
 .PHONY: handoff pin-tables pin-table-self-test
 
+# The slice's route stage writes its SPEF beside the database without naming it as a target, so
+# a clean checkout gets it through the database.
+$(SLICE)/route.spef: $(SLICE)/final.odb
+	test -f $@ || { echo "$@ is missing, though the route stage that writes it is up to date"; exit 1; }
+
 # constraints of each mode, written out on the routed level
 # $(call handoff_sdc,DATABASE,SPEF,LIBRARIES,SDC,OUTPUT)
 handoff_sdc = INPUT_DB=$(1) SPEF=$(2) LIBS="$(3)" SDC_FILE=$(4) SDC_OUT=$(5) \
