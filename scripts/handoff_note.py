@@ -13,7 +13,7 @@ from pathlib import Path
 LEVELS = ("lutx_top", "lutx_slice")
 CORNERS = (("ss", "SS, 0.63 V, 100 C"), ("tt", "TT, 0.70 V, 25 C"), ("ff", "FF, 0.77 V, 0 C"))
 
-# contents of each file, by name; LEVEL stands for the folder's level
+# contents of each file by name, with LEVEL for the level of its folder
 CONTENTS = (
     ("lutx_top/lutx_top.gds", "routed layout with the slices' layout and the kit's cells merged in"),
     ("lutx_top/lutx_top.v", "routed netlist without fillers, taps and decaps, the slices as instances"),
@@ -102,7 +102,7 @@ def bench_lines(bench, workload, folder):
     if "result_bits_per_cycle" not in figures or not any("checked for latency" in line for line in kept):
         fail(f"{log_path} lacks the throughput figure or the count of beats checked for latency")
     if "BENCH PASS" not in lines or any("BENCH FAIL" in line for line in lines):
-        fail(f"{log_path} does not end the run with BENCH PASS alone")
+        fail(f"{log_path} lacks BENCH PASS or holds BENCH FAIL")
 
     (folder / "bench").mkdir()
     shutil.copyfile(log_path, folder / "bench" / "workload.log")
