@@ -92,13 +92,20 @@ SLICE_CLOCK_SPEF ?=
 clock_report = INPUT_DB=$(SLICE_CLOCK_DB) SPEF="$(SLICE_CLOCK_SPEF)" LIBS="$(2)" CORNER=$(1) SDC_FILE=$(SLICE_SDC) \
     REPORT=$(SLICE)/$(3).txt $(4) $(call PNR_RUN,scripts/clock_report.tcl,$(SLICE)/$(3).log)
 
-slice-clock-report: THREADS := 3
-slice-clock-report: $(SLICE_CLOCK_DB) $(SLICE_CLOCK_SPEF) scripts/clock_report.tcl
-	$(call clock_report,slow,$(SLOW_LIBS),clock_report_slow)
-	$(call clock_report,fast,$(FAST_LIBS),clock_report_fast)
-	@cat $(SLICE)/clock_report_slow.txt $(SLICE)/clock_report_fast.txt
+CLOCK_CORNERS := slow fast
+corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+.PHONY: $(addprefix slice-clock-report-,$(CLOCK_CORNERS)) $(addprefix top-clock-report-,$(CLOCK_CORNERS))
 
-slice-clock-report-self-test: THREADS := 3
+# A corner is a target of its own, so that make -k reports both when one fails. The three
+# threads are private, so that a stage remade on the way runs at THREADS.
+slice-clock-report: $(addprefix slice-clock-report-,$(CLOCK_CORNERS))
+	@cat $(foreach corner,$(CLOCK_CORNERS),$(SLICE)/clock_report_$(corner).txt)
+
+$(addprefix slice-clock-report-,$(CLOCK_CORNERS)): private THREADS := 3
+$(addprefix slice-clock-report-,$(CLOCK_CORNERS)): slice-clock-report-%: $(SLICE_CLOCK_DB) $(SLICE_CLOCK_SPEF) scripts/clock_report.tcl
+	$(call clock_report,$*,$(call corner_libs,$*),clock_report_$*)
+
+slice-clock-report-self-test: private THREADS := 3
 slice-clock-report-self-test: $(SLICE_CLOCK_DB) $(SLICE_CLOCK_SPEF) scripts/clock_report.tcl
 	$(call clock_report,slow,$(SLOW_LIBS),clock_report_self_test,SELF_TEST=1)
 	@cat $(SLICE)/clock_report_self_test.txt
@@ -110,11 +117,13 @@ TOP_CLOCK_SPEF ?= $(TOP)/final.spef $(foreach slice,0 1 2 3,u_slice_$(slice)=$(S
 top_clock_report = NETLISTS="$(TOP_CLOCK_NETLISTS)" DESIGN=lutx_top SPEF="$(TOP_CLOCK_SPEF)" LIBS="$(2)" CORNER=$(1) \
     SDC_FILE=$(TOP_SDC) REPORT=$(TOP)/clock_report_$(1).txt $(call PNR_RUN,scripts/clock_report.tcl,$(TOP)/clock_report_$(1).log)
 
-top-clock-report: THREADS := 3
-top-clock-report: $(TOP_CLOCK_NETLISTS) $(foreach entry,$(TOP_CLOCK_SPEF),$(lastword $(subst =, ,$(entry)))) scripts/clock_report.tcl
-	$(call top_clock_report,slow,$(SLOW_LIBS))
-	$(call top_clock_report,fast,$(FAST_LIBS))
-	@cat $(TOP)/clock_report_slow.txt $(TOP)/clock_report_fast.txt
+top-clock-report: $(addprefix top-clock-report-,$(CLOCK_CORNERS))
+	@cat $(foreach corner,$(CLOCK_CORNERS),$(TOP)/clock_report_$(corner).txt)
+
+$(addprefix top-clock-report-,$(CLOCK_CORNERS)): private THREADS := 3
+$(addprefix top-clock-report-,$(CLOCK_CORNERS)): top-clock-report-%: $(TOP_CLOCK_NETLISTS) \
+    $(foreach entry,$(TOP_CLOCK_SPEF),$(lastword $(subst =, ,$(entry)))) scripts/clock_report.tcl
+	$(call top_clock_report,$*,$(call corner_libs,$*))
 
 # flat timing across both levels, one session a mode and corner, and the slice's port budgets
 # against flat slack
@@ -145,7 +154,7 @@ flat_top_session = NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)" DESIGN=l
     SPEF="$(3) $(foreach instance,$(FLAT_INSTANCES),$(instance)=$(FLAT_SLICE_SPEF))" \
     SDC_FILE=$(FLAT_CONSTRAINTS)/lutx_top.$(word 1,$(subst _, ,$(1))).sdc $(call flat_session,$(1),$(2))
 
-$(FLAT)/%.summary.tsv: THREADS := 3
+$(FLAT)/%.summary.tsv: private THREADS := 3
 
 $(FLAT)/flat_%.summary.tsv: $(FLAT_INPUTS)
 	mkdir -p $(@D)
@@ -183,7 +192,7 @@ FLOORPLAN_LEFS := $(filter-out $(TECH_LEF),$(LEF_FILES))
 floorplan_check = $(PYTHON) scripts/check_floorplan.py $(1) $(2) --lef $(FLOORPLAN_LEFS) $(3) --place-script flow/lutx_$(1)/place.tcl
 
 .PHONY: floorplan-check floorplan-check-self-test flow-gate ci ci-function ci-layout
-floorplan-check: $(SLICE)/place.def $(TOP)/place.def scripts/check_floorplan.py
+floorplan-check: $(SLICE)/place.def $(TOP)/place.def $(SLICE_LEF) scripts/check_floorplan.py
 	$(call floorplan_check,slice,$(SLICE)/place.def)
 	$(call floorplan_check,top,$(TOP)/place.def,$(SLICE_LEF))
 
@@ -192,8 +201,9 @@ floorplan-check-self-test: $(SLICE)/place.def scripts/check_floorplan.py
 	    > $(SLICE)/place_planted.def
 	! $(call floorplan_check,slice,$(SLICE)/place_planted.def)
 
-# negative slack and router violations, against the rows of signoff/pending
-flow-gate: $(SLICE)/route_summary.txt $(TOP)/eco_summary.txt scripts/flow_gate.py
+# negative slack and router violations, against the rows of signoff/pending; the summaries and
+# reports come with the routed databases
+flow-gate: $(SLICE)/final.odb $(TOP)/final.odb scripts/flow_gate.py signoff/pending
 	$(PYTHON) scripts/flow_gate.py lutx_slice $(SLICE)/route_summary.txt --drc $(SLICE)/route_drc.rpt
 	$(PYTHON) scripts/flow_gate.py lutx_top $(TOP)/eco_summary.txt --drc $(TOP)/eco_drc.rpt
 	! $(PYTHON) scripts/flow_gate.py lutx_slice $(SLICE)/route_global_summary.txt --pending /dev/null > /dev/null
@@ -227,6 +237,11 @@ freeze-check-self-test: $(SLICE)/final.def $(FREEZE_TABLES) scripts/freeze_snaps
 	sed 's/^\(pin\trs_grant\tM[0-9]*\t\)[0-9.]*/\10.000/' freeze/lutx_slice.floorplan.tsv > $(SLICE)/floorplan_planted.tsv
 	! cmp -s freeze/lutx_slice.floorplan.tsv $(SLICE)/floorplan_planted.tsv
 	! $(PYTHON) scripts/freeze_snapshot.py $(SLICE)/final.def --against $(SLICE)/floorplan_planted.tsv > /dev/null
+
+# Both proofs of a level run in its folder, and each may take the checker's whole memory budget,
+# so the planted proof waits for the clean one.
+$(SLICE_EQUIV)/planted_verdict.txt: | $(SLICE_EQUIV)/verdict.txt
+$(TOP_EQUIV)/planted_verdict.txt: | $(TOP_EQUIV)/verdict.txt
 
 # test command of CI
 CI_OUT := $(BUILD)/ci
