@@ -234,6 +234,7 @@ $(SLICE)/final.v: $(SLICE)/final.odb flow/common/netlist.tcl
 -include flow/lutx_top/stages.mk
 include tools/equiv.mk
 include checks.mk
+include signoff.mk
 
 # views for chip integration
 HANDOFF := $(BUILD)/handoff
