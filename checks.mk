@@ -244,20 +244,53 @@ $(SLICE_EQUIV)/planted_verdict.txt: | $(SLICE_EQUIV)/verdict.txt
 $(TOP_EQUIV)/planted_verdict.txt: | $(TOP_EQUIV)/verdict.txt
 
 # test command of CI
+#
+# CI is one graph of make, so that stages and checks that do not depend on each other run side by
+# side, and -k runs every check whose inputs could be built. The graph never runs two layout
+# stages of one level at once.
 CI_OUT := $(BUILD)/ci
+CI_JOBS ?= 8
 
+.PHONY: ci-top-function ci-slice-function ci-slice-early ci-top-early ci-slice-layout
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-function ci-layout signoff-summary-self-test
 
-ci-function:
-	$(SIGNOFF) run signoff/lutx_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
-	$(SIGNOFF) run signoff/lutx_slice.toml --only lock,design,bench --out $(CI_OUT)/slice_function
+ci-function: ci-top-function ci-slice-function
 
-ci-layout:
-	$(MAKE) --no-print-directory slice slice-route slice-gds slice-views
-	$(MAKE) --no-print-directory top top-route top-gds
-	$(SIGNOFF) run signoff/lutx_slice.toml --early $(SLICE)/place.def --out $(CI_OUT)/slice_early
-	$(SIGNOFF) run signoff/lutx_top.toml --early $(TOP)/place.def --out $(CI_OUT)/top_early
-	$(SIGNOFF) run signoff/lutx_slice.toml --only placement,macros,grid,routing --out $(CI_OUT)/slice_layout
-	$(MAKE) --no-print-directory floorplan-check floorplan-check-self-test flow-gate freeze-check freeze-check-self-test bump-sources-check slice-chains
-	$(MAKE) --no-print-directory slice-equiv slice-equiv-self-test top-equiv top-equiv-self-test
+ci-layout: slice slice-route slice-gds slice-views top top-route top-gds \
+    ci-slice-early ci-top-early ci-slice-layout \
+    floorplan-check floorplan-check-self-test flow-gate freeze-check freeze-check-self-test bump-sources-check slice-chains \
+    slice-equiv slice-equiv-self-test top-equiv top-equiv-self-test
+
+# The function runs read the layout of their level where there is one, so they start first and the
+# stages that write what they read wait for them: the slice's route for the slice's run, and the
+# slice's views, and with them the top's synthesis and layout, for the top's run. Each run keeps
+# its exit status and is judged afterwards, so that a failing bench holds up no layout.
+$(CI_OUT)/top_function.status: FORCE
+	mkdir -p $(@D)
+	$(SIGNOFF) run signoff/lutx_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(CI_OUT)/top_function > $(CI_OUT)/top_function.log 2>&1; echo "exit $$?" > $@
+
+$(CI_OUT)/slice_function.status: $(SLICE)/synth.v FORCE
+	mkdir -p $(@D)
+	$(SIGNOFF) run signoff/lutx_slice.toml --only lock,design,bench -j $(THREADS) \
+	    --out $(CI_OUT)/slice_function > $(CI_OUT)/slice_function.log 2>&1; echo "exit $$?" > $@
+
+ifneq ($(filter ci-function ci-top-function ci-slice-function,$(MAKECMDGOALS)),)
+$(SLICE)/views.stamp: | $(CI_OUT)/top_function.status
+$(SLICE)/route.stamp: | $(CI_OUT)/slice_function.status
+endif
+
+ci-top-function ci-slice-function: ci-%-function: $(CI_OUT)/%_function.status
+	@cat $(CI_OUT)/$*_function.log
+	@grep -q -x 'exit 0' $<
+
+# constraints and taps of each placed level, and the layout checks of the routed slice
+ci-slice-early: $(SLICE)/place.def
+	$(SIGNOFF) run signoff/lutx_slice.toml --early $< -j $(THREADS) --out $(CI_OUT)/slice_early
+
+ci-top-early: $(TOP)/place.def $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_TYPICAL_LIB) $(SLICE_FAST_LIB)
+	$(SIGNOFF) run signoff/lutx_top.toml --early $< -j $(THREADS) --out $(CI_OUT)/top_early
+
+ci-slice-layout: $(SLICE)/final.def $(SLICE)/synth.v
+	$(SIGNOFF) run signoff/lutx_slice.toml --only placement,macros,grid,routing -j $(THREADS) --out $(CI_OUT)/slice_layout
