@@ -243,10 +243,8 @@ freeze-check-self-test: $(SLICE)/final.def $(FREEZE_TABLES) scripts/freeze_snaps
 $(SLICE_EQUIV)/planted_verdict.txt: | $(SLICE_EQUIV)/verdict.txt
 $(TOP_EQUIV)/planted_verdict.txt: | $(TOP_EQUIV)/verdict.txt
 
-# test command of CI
-#
-# CI is one graph of make, so that stages and checks that do not depend on each other run side by
-# side, and -k runs every check whose inputs could be built. The graph never runs two layout
+# CI runs as one graph of make, so that stages and checks that do not depend on each other run side
+# by side, and -k runs every check whose inputs could be built. The graph never runs two layout
 # stages of one level at once.
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= 8
