@@ -234,5 +234,6 @@ $(SLICE)/final.v: $(SLICE)/final.odb flow/common/netlist.tcl
 -include flow/lutx_top/stages.mk
 include tools/equiv.mk
 include checks.mk
+include signoff.mk
 
 include handoff.mk
