@@ -12,7 +12,6 @@ lutx_slice,exceptions,7
 lutx_slice,hold_slack_ns,0.010516
 lutx_slice,max_delays_ns,5.48
 lutx_slice,period_ns,0.74
-lutx_slice,power_mw,56.0547
 lutx_slice,setup_slack_ns,0.010515
 lutx_slice,synth_cells,33813
 lutx_slice,timed_endpoints,40535
