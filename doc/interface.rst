@@ -92,9 +92,24 @@ While ``rf_res_valid`` is low, ``rf_res_vmask``, ``rf_res_tag`` and ``rf_res_dat
 Latency
 -------
 
-An operand accepted at edge n, whose operation was accepted at edge n or earlier, whose lookup meets an empty operand queue and an empty result path, and whose grant was high at edge n+2, gives its beat in the cycle after edge n+6. The register file schedules its write port on this figure.
+An operand accepted at edge n, whose operation was accepted at edge n or earlier, whose lookup meets an empty operand queue and an empty result path, and whose grant was high at edge n+2, gives its beat in the cycle after edge n+6. The register file schedules its write port on this figure. Such a lookup is called uncontended below. It is issued at edge n+1, the edge that completes its pair.
 
-A lookup that is not granted in time waits in the result overflow queue. While that queue holds anything, no lookup is issued, and the port stays idle until the queue has drained and the next lookup has passed the pipe. One refused grant in a stream of back-to-back lookups therefore costs the port, besides the refused cycle, about five granted cycles without a beat while the lookups in flight enter the queue (each write holds a read back), and about four idle cycles after the queued beats while the next lookup passes the pipe. The register file's scheduler should avoid isolated refusals.
+A lookup that is not granted in time waits in the result overflow queue. If the grant sampled at edge g is low while a lookup's result is due for it, that result is written into the queue at edge g+3. No lookup is issued at edge g+4 or later until the queue has drained. The next lookup can be issued at the edge after which the last queued beat is driven, and the port stays idle from then until that lookup has passed the pipe.
+
+In a stream in which a lookup is issued at every edge (operations and operands offered in every cycle, every other grant high and ``ovq_issue_limit`` at least 6), one grant refused at edge g queues exactly five lookups, those issued at edges g-1 to g+3. Counting the edges at which the register file samples the port, the stream then runs as follows.
+
+================ ===============================================================
+Edges            Port
+================ ===============================================================
+up to g+4        one beat at every edge
+g+5              no beat, because the grant was refused
+g+6 to g+10      no beat, although granted, because each write into the queue holds a read back
+g+11 to g+15     the five queued beats, in order
+g+16 to g+19     no beat, while the next lookup passes the pipe
+g+20 on          one beat at every edge
+================ ===============================================================
+
+One refused grant therefore costs the port nine granted cycles beyond its own. The register file's scheduler should avoid isolated refusals.
 
 Flow control
 ------------
@@ -175,7 +190,7 @@ Lane enables
 
 Lane ``l`` of slice ``s`` computes bits ``32*l' + 31 : 32*l'`` of the slice's quarter of vector ``l / 8``, where ``l' = l mod 8``. The quarter of slice ``s`` is bits ``256*s + 255 : 256*s`` of the vector, so lane ``l`` of slice ``s`` gives ``rf_res_data[1024*(l/8) + 256*s + 32*(l mod 8) + 31 : ...]``.
 
-A disabled lane returns zero in every lookup. When a write disables a lane, the lane's result becomes zero at the edge at which the new mask takes effect in the ``clk`` domain, and stays zero until the lane is enabled again. A lookup whose beat is driven before or near that edge returns, in every lane of the slice, either the old or the new enables. A lookup whose operand is accepted later than 100 ns after the ring node received the second data byte uses the new enables. disabled_hits counts each lookup that uses a lane that is disabled for it, no later than the cycle in which the lookup's beat is driven. LUTI4 with 8-bit elements uses lanes 15:0 only.
+A disabled lane returns zero in every lookup. When a write disables a lane, the lane's result becomes zero at the edge at which the new mask takes effect in the ``clk`` domain, and stays zero until the lane is enabled again. An uncontended lookup (see Latency) whose operand is accepted at edge n uses the enables in force in the ``clk`` domain after edge n+3. A lookup whose beat is driven before or near that edge returns, in every lane of the slice, either the old or the new enables. A lookup whose operand is accepted later than 100 ns after the ring node received the second data byte uses the new enables. disabled_hits counts each lookup that uses a lane that is disabled for it, no later than the cycle in which the lookup's beat is driven. LUTI4 with 8-bit elements uses lanes 15:0 only.
 
 Requests that meet
 ------------------
@@ -189,7 +204,32 @@ Requests that meet
 - A counter read while the counter changes: the read returns one whole value no older than six ``ring_clk`` cycles.
 - Both resets at once: each domain follows its own rule above.
 
+Slice result pins
+-----------------
+
+Each slice returns its quarter of the four result vectors on its own pins. The top times the load of ``rs_data`` into the result port register by its own shadow of the slices' overflow queues, so it does not read ``rs_valid``, which serves the slice's own sign-off and debug.
+
+========= ===== ====== ================================================================
+Pin       Dir   Width  Meaning
+========= ===== ====== ================================================================
+rs_grant  in    1      ``rf_res_ready`` after the top's first grant register
+rs_valid  out   1      the slice's output register was loaded with a beat at the last edge
+rs_data   out   1024   that beat's quarter of every result vector
+========= ===== ====== ================================================================
+
+``rs_valid`` is high in the cycle after edge e exactly when the slice loaded a beat into its output register at edge e, and ``rs_data`` changes only at such edges. The top loads the beat into the result port register at edge e+1, so ``rs_valid`` leads ``rf_res_valid`` by one cycle, and all four slices drive it alike. The slices enter a reset of ``clk`` one edge after the top, so ``rs_valid`` may be high in the cycles after edges n0+1 and n0+2 while ``rf_res_valid`` is low in the cycles after n0+2 and n0+3. It is low in the cycles after edges n0+3 to n1+2.
+
 Test
 ----
 
-In shift mode ``scan_en`` is high and each chain shifts one bit per rising edge of its clock. The chains on ``clk`` run from ``scan_in[15:0]`` to ``scan_out[15:0]`` and the chain on ``ring_clk`` from ``scan_in[16]`` to ``scan_out[16]``. A scan chain's contents are inverted at some flops, because the library's scan flop has an inverting output; the chain order and polarity are given by the netlist. With ``test_mode`` high, ``rst_n`` and ``ring_rst_n`` reset their domains directly.
+In shift mode ``scan_en`` is high and each chain shifts one bit per rising edge of its clock. The chains on ``clk`` run from ``scan_in[15:0]`` to ``scan_out[15:0]`` and the chain on ``ring_clk`` from ``scan_in[16]`` to ``scan_out[16]``. A scan chain's contents are inverted at some flops, because the library's scan flop has an inverting output; the chain order and polarity are given by the netlist.
+
+With ``test_mode`` high, ``rst_n`` and ``ring_rst_n`` reset their domains directly, without the synchronizers. The ring domain is in reset at every ``ring_clk`` edge that samples ``ring_rst_n`` low, so ``ring_out`` carries an idle byte after each of those edges. The rest of the block works as in functional operation while ``scan_en`` is low.
+
+The ``clk`` copies of the ring registers (the lane masks, ``opq_threshold`` and ``ovq_issue_limit``) follow ``ring_rst_n`` on ``clk`` edges. Let r be the first ``clk`` edge that samples it low and r1 the first later edge that samples it high.
+
+- The copies take their reset values at edge r and are reloaded with them at every edge up to r1-1.
+- They leave the ring reset at edge r1. There a copy takes the value of its ring register if that register has been written an odd number of times since the ring domain was last reset, and otherwise keeps its reset value.
+- An uncontended lookup whose operand is accepted at edge n uses the enables in force after edge n+3 (see Lane enables), so those with operands accepted at edges r-3 to r1-4 use the reset enables in every slice.
+
+After a ring reset that some ``ring_clk`` edge has sampled, the ring registers also hold their reset values, and the copies equal them from edge r1 on. A pulse that no ``ring_clk`` edge samples resets the copies alone. A copy whose register has then been written an even number of times keeps its reset value at edge r1 and differs from the ring register until that register is next written. Test patterns should therefore hold ``ring_rst_n`` low across a rising edge of ``ring_clk``.
