@@ -31,6 +31,10 @@ READY_LATENCY = 5
 # clk cycles for a ring write or a ring reset to reach the clk copies
 COPY_CYCLES = 4
 
+# an uncontended lookup whose operand is taken at edge n uses the lane enables in force
+# after edge n+3
+ENABLE_EDGES = 3
+
 # ring
 RING_STAGES = 7
 TOP_REGISTERS = {0x00: 64, 0x01: 8}
@@ -177,6 +181,106 @@ def copy_window(change_time, period):
     later than the start plus three periods.
     """
     return change_time, change_time + COPY_CYCLES * period
+
+
+def refused_stream(refused, first, last, issue_limit=8):
+    """Beats of a stream in which a lookup can issue at every edge from edge first on, with
+    every grant high but the one sampled at edge refused, as pairs of the edge that samples
+    the beat and the edge that issued its lookup.
+
+    A lookup issued at edge e holds the result stage in the cycle after edge e+3. There it
+    passes to the port if the grant sampled at edge e+1 was high and the overflow queue is
+    empty with no read under way, and is otherwise written into the queue at edge e+4. A
+    read starts in a cycle whose grant was sampled two edges before its end, while the queue
+    holds entries and no write is made. A lookup issues at edge e only if the queue was empty
+    after edge e-2, no write was made at edge e-1 and fewer than issue_limit lookups were
+    waiting for their beats after edge e-1. A lookup stops waiting at the edge that loads its
+    beat into the port register.
+    """
+    def grant(e):
+        return e != refused
+
+    count = 0
+    reading = False
+    delivering = False
+    outstanding = 0
+    issued = {}
+    written = set()
+    count_after = {first - 1: 0, first - 2: 0}
+    beats = []
+    queue = []
+    for e in range(first, last + 1):
+        # the cycle that ends at edge e
+        result = issued.get(e - 4)
+        bypass = result is not None and grant(e - 3) and count == 0 and not reading
+        write = result is not None and not bypass
+        read = grant(e - 2) and count > 0 and not write
+        beat = bypass or reading
+        if bypass:
+            beats.append((e + 2, result))
+        if reading:
+            beats.append((e + 2, queue.pop(0)))
+        may_issue = count_after[e - 2] == 0 and (e - 1) not in written and outstanding < issue_limit
+        if may_issue:
+            issued[e] = e
+
+        # the edge
+        if write:
+            queue.append(result)
+            written.add(e)
+        count += int(write) - int(read)
+        reading = read
+        outstanding += int(may_issue) - int(delivering)
+        delivering = beat
+        count_after[e] = count
+    return beats
+
+
+def refusal_cost(refused, issue_limit=8):
+    """Granted edges without a beat after the refused one, queued beats, then granted edges
+    without a beat until the stream resumes, for one refused grant in a back-to-back stream."""
+    beats = {sampled for sampled, issue in refused_stream(refused, refused - 40, refused + 60, issue_limit)}
+    edge = refused + READY_LATENCY + 1
+    counts = []
+    for present in (False, True, False):
+        count = 0
+        while (edge in beats) == present:
+            count += 1
+            edge += 1
+        counts.append(count)
+    return tuple(counts)
+
+
+def test_mode_copy(pin_samples, value, written_odd, reset_value):
+    """A clk copy of a ring register after each clk edge with test_mode high.
+
+    pin_samples holds ring_rst_n as sampled at successive clk edges. The copy takes its reset
+    value at every edge that samples the pin low. At the first edge that samples it high it
+    reloads the ring register if that register was written an odd number of times since the
+    ring domain was last reset, and otherwise keeps the reset value.
+    """
+    copy = value
+    previous_low = False
+    result = []
+    for pin in pin_samples:
+        if not pin:
+            copy = reset_value
+        elif previous_low:
+            copy = value if written_odd else reset_value
+        result.append(copy)
+        previous_low = not pin
+    return result
+
+
+def enables_edge(operand_edge):
+    """Edge after which the lane enables that an uncontended lookup uses are read."""
+    return operand_edge + ENABLE_EDGES
+
+
+def slice_valid_edges(beat_edges):
+    """Edges at which each slice's rs_valid is sampled high, from the edges at which beats are
+    sampled at the port: the pin leads rf_res_valid by one cycle."""
+    return [e - 1 for e in beat_edges]
 
 
 def opd_ready(held, threshold):
@@ -341,6 +445,16 @@ def self_test():
     assert ungranted_beats([10], [14, 15]) == [15]
     assert ungranted_beats([5], [uncontended_beat_edge(3)]) == []
     assert copy_window(100.0, 0.74) == (100.0, 100.0 + 4 * 0.74)
+    assert refused_stream(None, 10, 60) == [(e + 7, e + 1) for e in range(9, 56)]
+    assert refusal_cost(100) == (5, 5, 4)
+    assert refusal_cost(100, issue_limit=6) == (5, 5, 4)
+    beats = dict(refused_stream(100, 60, 140))
+    assert [e for e in range(95, 125) if e not in beats] == [105, 106, 107, 108, 109, 110, 116, 117, 118, 119]
+    assert [beats[e] for e in range(111, 116)] == list(range(99, 104)) and beats[120] == 114
+    pins = [1, 1, 0, 0, 0, 1, 1]
+    assert test_mode_copy(pins, 0x0FF0, False, 0xFFFF) == [0x0FF0, 0x0FF0] + [0xFFFF] * 5
+    assert test_mode_copy([1, 0, 1, 1], 0x0FF0, True, 0xFFFF) == [0x0FF0, 0xFFFF, 0x0FF0, 0x0FF0]
+    assert enables_edge(20) == 23 and slice_valid_edges([30, 31]) == [29, 30]
     assert opd_ready(63, 64) and not opd_ready(64, 64) and not opd_ready(1, 1)
     assert table_candidates(7, [9, 7, 11]) == [7, 9, 11]
     thresholds = [clamp_register(0, 0, v) for v in (0, 1, 64, 65, 0x80, 0x100, 0xFFFF)]
