@@ -17,6 +17,8 @@ File                               Contents
                                    checks and runs
 ``tb/lutx_tb_pkg.sv``              operation fields, legality and the lookup function of the
                                    bench
+``tb/lutx_slice_pins.sv``          checker bound into ``lutx_slice`` for the project's own
+                                   runs: ``rs_valid`` and ``rs_data`` against the port's beats
 ``model/lutx_model.py``            reference model: pairing, lookups, lane enables, counters,
                                    ring nodes, ready latency and copy timing
 ``tests/gen_cases.py``             writes the case files from the reference model
@@ -26,8 +28,10 @@ File                               Contents
                                    the sign-off
 ================================== ===========================================================
 
-The bench has no parameter override, no reference into ``dut``, no DPI and no file writes. It
-reads the case files relative to the project's root, so every run starts there.
+``lutx_tb`` has no parameter override, no reference into ``dut``, no DPI and no file writes, as
+the sign-off requires of its bench. The slice pin checker reaches inside the design, so it is
+compiled only in the project's own runs (see Running the bench). The bench reads the case files
+relative to the project's root, so every run starts there.
 
 Clocks and pins
 ---------------
@@ -38,7 +42,9 @@ picoseconds per half period. ``ring_clk`` has a period of 10 ns and a phase of 1
 other. Inputs are driven 0.2 of a period after the rising edge of their clock (2.5 ns on
 ``ring_clk``) and outputs are sampled just before the next one (0.85 of a ``clk`` period, 9 ns
 on ``ring_clk``). Both resets are low from time zero, as the specification requires at power-up.
-``scan_en``, ``test_mode`` and ``scan_in`` stay low.
+``scan_en`` and ``scan_in`` stay low. ``test_mode`` is high only at the end of the ring_reset run,
+where ``ring_rst_n`` is driven 0.2 of a ``clk`` period after a ``clk`` edge and at least 3 ns
+after a ``ring_clk`` edge, so that both clocks sample it without a race.
 
 Edges are numbered from 1 on each clock. A value sampled at edge n is the one driven in the
 cycle after edge n-1, which is the value the design takes at edge n. All rules below are
@@ -83,10 +89,14 @@ Resets               after a reset entry, each table holds its old contents or t
 Resets               no unknown on the ready and valid outputs or on ``ring_out`` after the
                      first reset entry (four-state simulators only)
 Control ring         ``ring_out`` byte by byte against a cycle model of the seven stages and
-                     five nodes
+                     five nodes, whose domain is in reset at the edges that sample
+                     ``ring_rst_n`` low while ``test_mode`` is high
 Control ring         every counter and status read within the values the stated age allows
 Result port          no lookup left while the port has been granted and idle for 64 cycles,
                      and none at the end of the run
+Slice pins           own runs only: ``rs_valid`` of every slice sampled at edge p equal to the
+                     beat sampled at edge p+1, except at edges n0+2 and n0+3, and ``rs_data``
+                     unchanged while ``rs_valid`` is low
 ==================== ============================================================================
 
 The number of operations or operands held is not visible at the ports. The bench bounds it from
@@ -100,6 +110,17 @@ The latency check applies to lookups accepted while every grant is high, every o
 taken no later than its operand, ``ovq_issue_limit`` is at least six and the pipe was empty when
 the check began. Any low grant or late operation ends it until the next empty pipe. The grants
 runs also check the figure with a single grant at edge n+2 into an empty pipe.
+
+Two checks rest on the same uncontended lookups. In the grants runs one grant, sampled at edge
+g, is refused in a stream of four-vector lookups sixty beats after the stream began. The bench
+keeps a flag for every edge at which it samples a beat and holds edges g-8 to g+27 to the
+table of the Latency section: a beat at every edge up to g+4, none at g+5 to g+10, five at g+11
+to g+15, none at g+16 to g+19 and a beat at every edge from g+20. The tags and data of the
+queued beats are checked in order as usual. With ``test_mode`` high, every uncontended beat whose
+operand was taken at edge n must show, in each slice, the lane mask that the Test section gives
+for the copy after edge n+3. The bench follows those copies edge by edge from the ``clk`` edges
+that sample ``ring_rst_n`` and from the parity of the writes to each mask since the last ring
+reset, and fails if the stream did not cover every edge from r-3 to r1+3.
 
 Counters are checked twice. Every ring read is held to the range of values the counter can have
 had in the six ``ring_clk`` cycles before the node took the address byte (three cycles for the
@@ -133,8 +154,9 @@ Plusargs                   Covers                                               
 ``+test=grants +seed=1``   random grants and bubbles, single grant pulses at     DR-1, DR-12,    5,597
                            every offset from an empty overflow queue and into    DR-15
                            one that holds entries, one refused grant in a
-                           stream, and ``ovq_issue_limit`` written as 0 (stores
-                           1), 6 and 100 (stores 16) with lookups in order
+                           stream, checked edge by edge, and
+                           ``ovq_issue_limit`` written as 0 (stores 1), 6 and
+                           100 (stores 16) with lookups in order
 ``+test=grants +seed=2``   the same with other random grants, bubbles and        DR-1, DR-12,    5,517
                            operations                                            DR-15
 ``+test=opq``              64 operands held with no operation, then late         DR-6, DR-14,    7,002
@@ -162,15 +184,20 @@ Plusargs                   Covers                                               
                            ``clk`` cycles after lanes were disabled and both
                            thresholds set to their smallest values, read-back,
                            and both resets together
-``+test=ring_reset``       ``ring_rst_n`` alone in traffic after odd and after   DR-4, DR-5      9,475
+``+test=ring_reset``       ``ring_rst_n`` alone in traffic after odd and after   DR-4, DR-5      14,746
                            even numbers of writes, with a write cut by the
                            reset before ``u_slice_1`` and one cut inside it, a
                            whole write or read taken by ``u_slice_1`` just
                            before a reset, bytes sent during it, a packet whose
                            header is sampled at edge m1, read-back,
                            opq_full_cycles read by the first packet after a
-                           reset while it counts, threshold back at 64, and
-                           ``clk`` counters unchanged
+                           reset while it counts, threshold back at 64,
+                           ``clk`` counters unchanged, then with ``test_mode``
+                           high a ring reset of three ring cycles and a pulse
+                           of one ``clk`` cycle between ring edges, each in a
+                           stream of lookups with lanes disabled, the pulse
+                           after one write to ``u_slice_0`` and ``u_slice_3``
+                           and two to ``u_slice_1``
 ``+test=random +seed=3``   random operations of every kind, valid changes,       all             4,937
                            grants and ring traffic (masks, thresholds, limits
                            and reads)
@@ -208,23 +235,20 @@ Line                                     Meaning                                
 ``FIGURE result_bits_per_cycle``         workload run: result bits delivered in the       4096
                                          window, divided by its cycles, must be 4096
 ``FIGURE lanes_per_slice``               workload run: 32, the build's ``LANES``          32
-``FIGURE refused_grant_idle_cycles``     grants runs: granted cycles without a beat       4
-                                         after the beats queued by one refused grant,
-                                         until the stream resumes
 ``FIGURE refused_grant_blocked_cycles``  grants runs: granted cycles without a beat       5
                                          between the refused one and the first queued
-                                         beat, not judged
+                                         beat
+``FIGURE refused_grant_queued_beats``    grants runs: beats queued by one refused grant   5
+``FIGURE refused_grant_idle_cycles``     grants runs: granted cycles without a beat       4
+                                         after the queued beats, until the stream
+                                         resumes
 ``FIGURE cycles``                        every run: ``clk`` cycles simulated              above
 ======================================== ================================================ ========
 
-The Latency section gives the cost of one refused grant as about six idle cycles after the
-queued beats. The bench accepts 4 to 8 for ``refused_grant_idle_cycles`` and fails the run
-outside that range, or when the stream has not resumed within 90 cycles of the refusal. On this
-revision the refused grant queues five beats, and the port stays idle for five granted cycles
-before them, because each beat that reaches the overflow queue stops the read that a grant would
-start (Requests that meet). One refused grant therefore costs the port nine granted cycles
-beyond its own. The grants runs also print the beats per cycle at ``ovq_issue_limit`` 1 (at most
-one half), 6 and 16 (exactly one).
+The three refused-grant figures follow from the edge-by-edge check above, which fails the run
+unless they are 5, 5 and 4 as the Latency section states, or when the stream has not resumed
+within 90 cycles of the refusal. The grants runs also print the beats per cycle at
+``ovq_issue_limit`` 1 (at most one half), 6 and 16 (exactly one).
 
 Readings of the specification
 -----------------------------
@@ -251,14 +275,20 @@ Where the specification leaves a choice, the bench accepts exactly the outcomes 
   table may hold its old contents or those of any such write to it.
 - With ``ovq_issue_limit`` at 1 a lookup is issued only after the previous beat was driven, and
   takes more than one cycle through the pipe, so two beats never fall on adjacent edges.
+- The outcome of one refused grant and the copies under ``test_mode`` are stated exactly and
+  leave no choice. The bench applies them only to uncontended lookups and to pulses with no ring
+  write in the 100 ns before them.
 
 Reference model and case files
 ------------------------------
 
 ``model/lutx_model.py`` holds the lookup function, the pairing of operations and operands, lane
 enables, the counters of a run without contention, a cycle model of the ring, the ready latency,
-the window in which a ``clk`` copy changes, the ready rule and the table contents possible after
-a reset. Run directly, it checks itself on a few cases worked by hand. ``tests/gen_cases.py``
+the window in which a ``clk`` copy changes, the ready rule, the table contents possible after
+a reset, a cycle model of the result path around one refused grant, the copies under
+``test_mode``, the edge of the enables an uncontended lookup uses, and the lead of ``rs_valid``
+over ``rf_res_valid``. Run directly, it checks itself on a few cases worked by hand, among them
+the refused-grant table of the Latency section. ``tests/gen_cases.py``
 writes these case files.
 
 ============================== ==============================================================
@@ -296,13 +326,15 @@ list this file.
    python3 model/lutx_model.py
    python3 tests/gen_cases.py
    verilator --binary --timing -Wno-fatal -j 4 --build-jobs 4 --top-module lutx_tb \
-       -Mdir build/bench/obj -o lutx_tb rtl/*.sv models/*.v tb/lutx_tb_pkg.sv tb/lutx_tb.sv
+       -Mdir build/bench/obj -o lutx_tb rtl/*.sv models/*.v tb/lutx_tb_pkg.sv tb/lutx_tb.sv \
+       tb/lutx_slice_pins.sv
    build/bench/obj/lutx_tb +test=workload +verilator+quiet
    build/bench/obj/lutx_tb +test=grants +seed=2 +verilator+quiet
+   build/bench/obj/lutx_tb +test=ring_reset +fault=test_mode +verilator+quiet
    signoff run signoff/lutx_top.toml --only design,bench
 
-The Verilator build of the full RTL takes seven to nine minutes on four threads, and all ten
-runs then take about six seconds together. Verilator stops at the first ``$error``, and
+The Verilator build of the full RTL takes five to nine minutes on four threads, and all ten
+runs then take about four seconds together. Verilator stops at the first ``$error``, and
 ``+verilator+error+limit+50`` lets a run go on and list more. The four-state simulator of the
 project (see tools/) takes the same file list and plusargs with ``lutx_tb`` as the top, and
 checks for unknown values as well.
@@ -311,24 +343,70 @@ The sign-off runs the bench in Verilator with the files of the design descriptio
 ``tests/cases`` as its data and one entry for each row of the table of runs, adding
 ``+period_ns`` last.
 
+The project's own runs add ``tb/lutx_slice_pins.sv`` to the file list, in Verilator and in the
+four-state simulator alike. It binds a checker into every instance of ``lutx_slice`` and adds its
+errors to the bench's own, so a run that breaks the rule of the section Slice result pins ends
+with ``BENCH FAIL``. The sign-off cannot take this file. Its design check fails a bench that
+reaches inside the design (item ``bench/inside``), and its mutant runs simulate the top
+flattened under new names, with no slice left to bind to. All ten runs pass with the checker in
+both simulators on this revision. The four-state simulator builds and runs each of them in
+about a second.
+
+Planted faults
+--------------
+
+Each check added for the refused grant, the copies under ``test_mode`` and the slice pins was
+seen to fail. ``+fault=NAME`` plants a fault in the bench's own record, and the run must then end
+with ``BENCH FAIL``. The lines below are the first errors on this revision, the same in both
+simulators.
+
+======================= ================================ ==========================================
+Plusarg                 Fault and run                    First error
+======================= ================================ ==========================================
+``+fault=refusal``      the refused grant is recorded    ``grant refused at edge 2837: no beat
+                        one edge late, grants runs       sampled at edge 2841, against the stated
+                                                         outcome`` (seed 1)
+``+fault=test_mode``    every lookup reads the copy one  ``test mode: beat at edge 10471, operand
+                        edge late, ring_reset run        taken at edge 10464, slice 0 does not show
+                                                         lane mask ffffffff, the copy after edge
+                                                         10468``
+``+fault=slice_pins``   the tenth beat is dropped from   ``rs_valid 1 sampled at edge 153, but no
+                        the pin checker's record, any    beat sampled at edge 154`` (workload, in
+                        run with the checker             every slice)
+======================= ================================ ==========================================
+
+The mutants that these checks were written for fail them as well (see Surviving mutants).
+
 Surviving mutants
 -----------------
 
-The mutant check of the sign-off left nine mutants alive on this revision. Two of them now make the
-ring_reset run fail. The other seven change nothing that the Interface of lutx_top lets the ports
-show, so no run can catch them and they stay listed. Two of these need a decision in the
-specification.
+The figures below come from the mutant check of ``signoff run signoff/lutx_top.toml --only
+design,bench,mutants -j 4`` with the default draw, on this revision and on the one before the
+refused-grant and test-mode checks. The draw did not change between them. Both runs passed the
+check's bars.
+
+=================== ================================ ================================
+Draw                Before                           This revision
+=================== ================================ ================================
+all modules         27 of 30 caught (90 %)           28 of 30 caught (93.3 %)
+control logic       16 of 20 caught (80 %)           17 of 20 caught (85 %)
+survivors           2, 7, 24, 90, 97, 101, 110       2, 24, 97, 101, 110
+check time          884 s                            850 s
+=================== ================================ ================================
 
 ==== ============================= ========================================== ====================
 No.  Line                          Change                                     Outcome
 ==== ============================= ========================================== ====================
-2    ``rtl/lutx_ovq_ctl.sv:22``    bypass of ``u_slice_3`` taken without a    not observable
-                                   result
-7    ``rtl/lutx_result.sv:106``    issue check ignores the first write into   not fixed by the
-                                   the overflow queue                         specification
-24   ``rtl/lutx_ovq_ctl.sv:28``    beat of ``u_slice_1`` in every cycle       not observable
-90   ``rtl/lutx_reset_sync.sv:17`` ring reset of ``u_slice_3`` into ``clk``   not fixed by the
-                                   ignores ``test_mode``                      specification
+2    ``rtl/lutx_ovq_ctl.sv:22``    bypass of ``u_slice_3`` taken without a    survives the
+                                   result                                     sign-off, caught by
+                                                                              the slice pin check
+7    ``rtl/lutx_result.sv:106``    issue check ignores the first write into   caught by
+                                   the overflow queue                         ``+test=grants``
+24   ``rtl/lutx_ovq_ctl.sv:28``    beat of ``u_slice_1`` in every cycle       survives the
+                                                                              sign-off, caught by
+                                                                              the slice pin check
+90   ``rtl/lutx_reset_sync.sv:17`` ring reset of ``u_slice_3`` into ``clk``   caught by
+                                   ignores ``test_mode``                      ``+test=ring_reset``
 96   ``rtl/lutx_sync.sv:12``       opq_full_cycles crossing sees the ``clk``  caught by
                                    domain always in reset                     ``+test=ring_reset``
 97   ``rtl/lutx_count_cdc.sv:69``  disabled_hits crossing of ``u_slice_1``    not observable
@@ -340,6 +418,18 @@ No.  Line                          Change                                     Ou
 110  ``rtl/lutx_count_cdc.sv:43``  ``clk`` side of the disabled_hits          not observable
                                    crossing of ``u_slice_3`` never reset
 ==== ============================= ========================================== ====================
+
+Mutant 7 lets one more lookup issue at the edge after the first write into an empty overflow
+queue, so one refused grant queues six lookups and leaves six granted cycles without a beat
+before them. The Latency section now states five and five. Both grants runs fail, seed 2 first
+in the sign-off with ``grant refused at edge 2827: no beat sampled at edge 2838, against the
+stated outcome``.
+
+Mutant 90 makes the lane-mask copies of ``u_slice_3`` take and leave a ring reset two edges late
+with ``test_mode`` high. The ring_reset run fails at the first lookup that reads the copy at edge
+r or r+1: ``test mode: beat at edge 10472, operand taken at edge 10465, slice 3 does not show lane
+mask ffffffff, the copy after edge 10468``. The pulse of one ``clk`` cycle, after one write to
+the mask, shows the late exit as well.
 
 Mutant 96 resets the ring side of the opq_full_cycles crossing with every ring reset, so the first
 copy after the reset is the count taken as the reset began. The ring_reset run holds 64 operands
@@ -354,48 +444,48 @@ and after a read it drives the two data bytes onto the idle ring. The ring_reset
 first, a read before the second and a write cut after its address byte by the third. The read-back
 of 0xFFFF fails after the writes, and ring_out fails against the cycle model after the read.
 
-Mutants 2 and 24 load the output register of a slice in cycles without a beat. The top takes the
-slices' outputs only in the cycle after a beat of its shadow of their overflow queue, which has a
-beat exactly when each slice has one, and each extra load is overwritten by the next beat before
-the top takes it. The ports never differ, and only the power of the gated register changes.
-
-Mutant 7 lets one more lookup issue in the cycle after the first write into an empty overflow
-queue. The lookup joins the queue behind the others, so order, data and every ready rule still
-hold. One refused grant in a stream then queues six lookups and costs six idle granted cycles
-before them, where this revision gives five and five. The Latency section gives about five idle
-cycles and no figure for the queue, so the bench accepts both. The specification should state the
-edge from which a lookup that was not granted stops the issue of others, or the exact number of
-lookups that one refused grant queues.
-
-Mutant 90 makes the lane-mask copies of ``u_slice_3`` take and leave a ring reset two ``clk``
-cycles later in test mode. The copies still take their reset values within four ``clk`` cycles of
-edge m0+1, and a lookup near a change of the enables may use either set, so no lookup can show the
-difference. The ready outputs and ring_out do not depend on this synchronizer, so a run with
-``test_mode`` high would not see it either. The Test section would have to state when the copies
-take and leave the ring reset in test mode, and which lookups then use the reset values.
+Mutants 2 and 24 load the output register of a slice in cycles without a beat and raise its
+``rs_valid`` there. The top takes the slices' outputs only in the cycle after a beat of its own
+shadow of their overflow queue, which has a beat exactly when each slice has one, and each extra
+load is overwritten by the next beat before the top takes it. No port of the top differs, and
+``lutx_tb`` alone passes every run with either mutant. The slice pin check catches both at the
+first idle grant of every run tried: ``rs_valid 1 sampled at edge 99, but no beat sampled at
+edge 100`` in ``u_slice_3`` for mutant 2 and the same at edges 95 and 96 in ``u_slice_1`` for
+mutant 24. That was seen in the four-state simulator on a copy of the RTL under ``build/``, where a parameter
+applies each mutant to its own slice instance alone. The sign-off cannot count these catches,
+because its mutant runs use ``lutx_tb`` alone on the flattened top (see Running the bench), so
+both stay survivors there.
 
 Mutant 97 copies the snapshot of ``u_slice_1``'s disabled_hits in every ``ring_clk`` cycle without
 waiting for the acknowledge. The snapshot changes only at ``clk`` edges a few nanoseconds after
-each request, so every copy is still one whole value, and it is younger than the handshake gives.
-The mutant only removes the protection against sampling the snapshot while it changes, which a
-simulation without delays cannot show.
+each request, so every copy is still one whole value. A read then returns a count at most about
+two ring cycles old, where the handshake gives three to six. The Control ring section bounds the
+age from above only, so every value the mutant returns is one the specification allows, and a
+test that failed it would reject a correct design too. What the mutant removes is the protection
+against sampling the snapshot while it changes, which a simulation without delays cannot show.
 
-Mutant 101 reloads the ``clk`` copy of opq_threshold in every cycle while the write toggle is high.
-After an even number of writes the new value then reaches the copy at the first ``clk`` edge after
-the node takes the second data byte, where this revision takes the third. Both lie within the four
-edges that the specification allows, and a write of an unchanged value changes nothing in either
-design.
+Mutant 101 reloads the ``clk`` copy of opq_threshold in every cycle while the synchronized write
+toggle is high. After an even number of writes the new value then reaches the copy at the first
+``clk`` edge after the node takes the second data byte, where this revision takes the third. Both
+lie within the four edges that the Control ring section allows. A write of an unchanged value
+changes nothing in either design, and under ``test_mode`` both reload the register at edge r1
+exactly when it was written an odd number of times, so no port shows a difference that the
+specification forbids.
 
-Mutant 110 never resets the ``clk`` side of ``u_slice_3``'s disabled_hits crossing. After a reset
-of both domains the first ring copy is then the snapshot taken before the reset (or unknown after
-power-up) instead of zero. That copy stands for only three ``ring_clk`` cycles after the ring side
-leaves reset, and so never after edge m1+4. The earliest packet that ``u_slice_3`` can take, with
-its header sampled at edge m1, reads the copy as it stands after edge m1+7.
+Mutant 110 never resets the ``clk`` side of ``u_slice_3``'s disabled_hits crossing. That side is
+held only while both domains are in reset, so the mutant matters only after a reset of both.
+The first ring copy after it is then the snapshot taken before the reset (or unknown after
+power-up) instead of zero, and it stands for three ``ring_clk`` cycles from the edge at which
+the ring side leaves its hold. That edge is m1+2 at the latest, or m1 with ``test_mode`` high,
+while the earliest packet that ``u_slice_3`` can take reads the copy as it stands after edge
+m1+7, or m1+5 with ``test_mode`` high. No read can reach the stale copy.
 
 Not covered
 -----------
 
-- Scan shift and ``test_mode``. The scan inputs stay low and ``scan_out`` is not checked.
+- Scan shift. The scan inputs stay low and ``scan_out`` is not checked.
+- ``rst_n`` with ``test_mode`` high, and ``ring_rst_n`` pulses in test mode that meet a ring write
+  or a ``ring_clk`` edge within 3 ns.
 - Counters at their limit of 0xFFFF. Every run stays far below it.
 - A ring write that reaches a node while the ``clk`` domain leaves reset, and resets shorter
   than five cycles of their clock.
