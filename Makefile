@@ -237,3 +237,4 @@ include checks.mk
 include signoff.mk
 
 include handoff.mk
+include drop.mk
