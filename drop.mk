@@ -1,6 +1,6 @@
 # static drop of each routed level, in place of the sign-off's, which refuses the macro figures
 # of the locked limits
-.PHONY: slice-drop top-drop
+.PHONY: slice-drop top-drop drop-self-test
 
 DROP_SLICE_DB ?= $(SLICE)/final.odb
 DROP_SLICE_POWER ?= $(BUILD)/signoff/lutx_slice/power/instances.tsv
@@ -31,7 +31,7 @@ top_drop = INPUT_DB=$(DROP_TOP_DB) POWER=$(DROP_TOP_POWER) LIMITS=$(DROP_TOP_LIM
     SOURCE_UM=$(DROP_TOP_SOURCE_UM) BLOCK_POWER=lutx_slice=$(DROP_SLICE_POWER)=$(DROP_SLICE_LIMITS) \
     $(call drop_common,$(1),$(2))
 
-slice-drop top-drop: private THREADS := 3
+slice-drop top-drop drop-self-test: private THREADS := 3
 
 slice-drop: $(DROP_SLICE_INPUTS)
 	mkdir -p $(SLICE)
@@ -42,3 +42,15 @@ top-drop: $(DROP_TOP_INPUTS)
 	mkdir -p $(TOP)
 	$(call top_drop,$(TOP)/drop)
 	@cat $(TOP)/drop.txt
+
+# planted faults must each fail: one macro at twenty times its power and the feed points moved
+# off the die on both levels, and a power file with a line that does not parse
+drop-self-test: $(DROP_SLICE_INPUTS) $(DROP_TOP_INPUTS)
+	mkdir -p $(SLICE) $(TOP)
+	$(call slice_drop,$(SLICE)/drop_self_test,SELF_TEST=1)
+	$(call top_drop,$(TOP)/drop_self_test,SELF_TEST=1)
+	sed '2s/[^\t]*$$/unknown/' $(DROP_SLICE_POWER) > $(SLICE)/drop_planted_power.tsv
+	! $(call slice_drop,$(SLICE)/drop_planted,POWER=$(SLICE)/drop_planted_power.tsv)
+	grep -q "drop_planted_power.tsv:2: cannot read" $(SLICE)/drop_planted.txt
+	@grep -h -e caught -e MISSED -e "self-test:" $(SLICE)/drop_self_test.txt $(TOP)/drop_self_test.txt
+	@echo "drop self-test: PASS"

@@ -544,7 +544,50 @@ append text "$header\n[join $rows \n]\n\n"
 append text [format "%-4s %-16s %8s %7s  %s\n" net kind drop_mV drop_% "worst instance"]
 append text [join $kind_rows \n]\n
 
-append text "\ndrop check: [expr {$passed ? "PASS" : "FAIL"}]\n"
+# Self-test: each planted fault must make the check fail. The first has one macro draw twenty
+# times its power, since ten times leaves the slice's first memory just under its limit. The
+# second moves every feed point off the die.
+if {[env_or SELF_TEST 0]} {
+    set clean [expr {$passed ? "PASS" : "FAIL"}]
+    set caught {}
+    set factor [env_or PLANT_FACTOR 20]
+    set master [lindex [dict keys $macros] 0]
+    lassign [lindex [lsort -index 0 [dict get $macros $master]] 0] victim power
+    set_pdnsim_inst_power -inst $victim -power [expr {$factor * $power}]
+    foreach name $nets {
+        set started [clock seconds]
+        lassign [solve $name $out/planted] worst where drops
+        set there [expr {100.0 * [dict get $drops $victim] / $supply}]
+        set before [dict get [lindex [dict get $result $name] 2] $victim]
+        set found [expr {$there > $limit_pct && $there > 100.0 * $before / $supply}]
+        lappend caught $found
+        append text "\nfault 1 on $name, [string map {\\ {}} $victim] at $factor times [format %.3f [expr {1000 * $power}]] mW:\
+            [format %.3f $there]% there against [format %.2f $limit_pct]%, [expr {$found ? "caught" : "MISSED"}]\n"
+        append text "$header\n[row $name $worst $where [expr {[clock seconds] - $started}]]\n"
+    }
+    set_pdnsim_inst_power -inst $victim -power $power
+    file delete $out/planted.voltage.csv $out/planted.current.csv
+
+    set width [expr {[$die dx] / double($dbu)}]
+    foreach name $nets {
+        if {$sources eq "" && $pin_pitch eq ""} {
+            append text "\nfault 2 on $name: the net is fed over its pins whole and has no feed points, MISSED\n"
+            lappend caught 0
+            continue
+        }
+        set moved [lmap point [feed_points $name] { lset point 1 [expr {[lindex $point 1] + $width}] }]
+        set found [catch {write_feed $name $moved $out/planted_$name} message]
+        lappend caught $found
+        append text "\nfault 2 on $name, every feed point moved [format %.3f $width] um east:\
+            [expr {$found ? "caught ($message)" : "MISSED"}]\n"
+    }
+    file delete {*}[glob -nocomplain $out/planted_*.vsrc]
+    set passed [expr {[lsearch $caught 0] < 0}]
+    append text "\nclean input: $clean\ndrop self-test: [expr {$passed ? "PASS" : "FAIL"}]\n"
+} else {
+    append text "\ndrop check: [expr {$passed ? "PASS" : "FAIL"}]\n"
+}
+
 puts -nonewline $text
 set file [open $::env(REPORT) w]
 puts -nonewline $file $text
