@@ -1,6 +1,6 @@
 # static drop of each routed level, in place of the sign-off's, which refuses the macro figures
 # of the locked limits
-.PHONY: slice-drop top-drop drop-self-test
+.PHONY: slice-drop top-drop top-drop-layers drop-self-test
 
 DROP_SLICE_DB ?= $(SLICE)/final.odb
 DROP_SLICE_POWER ?= $(BUILD)/signoff/lutx_slice/power/instances.tsv
@@ -31,7 +31,7 @@ top_drop = INPUT_DB=$(DROP_TOP_DB) POWER=$(DROP_TOP_POWER) LIMITS=$(DROP_TOP_LIM
     SOURCE_UM=$(DROP_TOP_SOURCE_UM) BLOCK_POWER=lutx_slice=$(DROP_SLICE_POWER)=$(DROP_SLICE_LIMITS) \
     $(call drop_common,$(1),$(2))
 
-slice-drop top-drop drop-self-test: private THREADS := 3
+slice-drop top-drop top-drop-layers drop-self-test: private THREADS := 3
 
 slice-drop: $(DROP_SLICE_INPUTS)
 	mkdir -p $(SLICE)
@@ -54,3 +54,9 @@ drop-self-test: $(DROP_SLICE_INPUTS) $(DROP_TOP_INPUTS)
 	grep -q "drop_planted_power.tsv:2: cannot read" $(SLICE)/drop_planted.txt
 	@grep -h -e caught -e MISSED -e "self-test:" $(SLICE)/drop_self_test.txt $(TOP)/drop_self_test.txt
 	@echo "drop self-test: PASS"
+
+# share of the top's worst drop that each layer and its vias above carry
+top-drop-layers: $(DROP_TOP_INPUTS)
+	mkdir -p $(TOP)
+	$(call top_drop,$(TOP)/drop_layers,LAYERS=1)
+	@cat $(TOP)/drop_layers.txt

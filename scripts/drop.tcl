@@ -544,6 +544,45 @@ append text "$header\n[join $rows \n]\n\n"
 append text [format "%-4s %-16s %8s %7s  %s\n" net kind drop_mV drop_% "worst instance"]
 append text [join $kind_rows \n]\n
 
+# Attribution: each group of layers in turn gets a thousandth of its resistance, and the drop that
+# this takes off the worst instance of the full solve is its share.
+if {[env_or LAYERS 0]} {
+    set groups [env_or LAYER_GROUPS {M9 {M8 V8} {M7 V7} {M6 V6} {M5 V5} {M4 V4} {M1 V1 M2 V2}}]
+    append text "\nshare of the worst drop by layer, each group at a thousandth of its resistance in turn\n"
+    append text [format "%-4s %-12s %9s %-50s %9s %9s %7s %4s\n" net layers worst_mV "worst instance" there_mV taken_mV share_% s]
+    foreach name $nets {
+        lassign [dict get $result $name] worst where drops instance
+        foreach group $groups {
+            set started [clock seconds]
+            set saved {}
+            foreach layer $group {
+                set found [$tech findLayer $layer]
+                if {$found eq "NULL"} {
+                    fail "LAYER_GROUPS names $layer, which is no layer of $::env(INPUT_DB)"
+                }
+                dict set saved $found [$found getResistance]
+                $found setResistance [expr {[$found getResistance] / 1000.0}]
+            }
+            lassign [solve $name $out/layers] group_worst group_where group_drops
+            dict for {found value} $saved {
+                $found setResistance $value
+            }
+            set there [dict get $group_drops $instance]
+            set note " (no wires)"
+            foreach layer $group {
+                if {$layer in [dict get $net_layers $name]} {
+                    set note ""
+                }
+            }
+            append text [format "%-4s %-12s %9.2f %-50s %9.2f %9.2f %7.1f %4d%s\n" $name [join $group +] \
+                [expr {1000 * $group_worst}] [lindex $group_where 0] [expr {1000 * $there}] \
+                [expr {1000 * ($worst - $there)}] [expr {100.0 * ($worst - $there) / $worst}] \
+                [expr {[clock seconds] - $started}] $note]
+        }
+    }
+    file delete $out/layers.voltage.csv $out/layers.current.csv
+}
+
 # Self-test: each planted fault must make the check fail. The first has one macro draw twenty
 # times its power, since ten times leaves the slice's first memory just under its limit. The
 # second moves every feed point off the die.
