@@ -17,16 +17,36 @@ report_top eco_routed
 # repair on extracted wires
 # Global routes read setup a few picoseconds better than extraction at the top, so repair there
 # can stop just short of zero. The last misses are mended on the extracted wires, and only the
-# nets whose pins the repair changes are routed again. Sign-off's extraction read the slew of
-# one long net 2% over the limit where the flow's read it under, hence the slew margin.
+# nets whose pins the repair changes are routed again.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+
+# scan order of the RTL
+source [file join [file dirname [info script]] rechain.tcl]
+rechain [file join $::env(STAGE_DIR) chains.tsv] [file join $::env(STAGE_DIR) final_chains.tsv]
+
+# slices' clocks
+source [file join [file dirname [info script]] slice_clocks.tcl]
+balance_slice_clocks 20 21
+
+# repair
+# On the same parasitics the timer here read the slew of one long net 10% under sign-off's
+# timer, so slew is repaired with a margin of 15%, and again after hold repair, whose buffers
+# load nets.
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
+repair_design -slew_margin 15 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc ${base}_drc.rpt {*}$route_args
 puts "markers left after mending: [finish_route]"
+
+# The slices' scan pins now join across the strip, and the repair above judged those new wires
+# by their global routes. Rounds on the extracted wires mend what that left.
+repair_routed_timing -setup_margin 5 -hold_margin 10 \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+    -design_args {-slew_margin 15 -cap_margin 10} -route_args $route_args
+puts "markers left after repair on extracted wires: [finish_route]"
 detailed_route -check_only -output_drc ${base}_drc.rpt
 puts "antenna violations: [check_antennas -report_file ${base}_antenna.txt]"
 
@@ -37,7 +57,7 @@ check_placement -verbose
 puts "wiring faults: [check_wiring]"
 
 source [file join [file dirname [info script]] chains.tcl]
-puts "scan stages in order: [check_chains [file join $::env(STAGE_DIR) chains.tsv]]"
+puts "scan stages in order: [check_chains [file join $::env(STAGE_DIR) final_chains.tsv]]"
 
 # the DEF is written before extraction, which drops the router's patches
 write_stage
