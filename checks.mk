@@ -15,7 +15,7 @@ SLICE_STITCHED ?= $(SLICE)/stitch.v
 SLICE_FINAL_NETLIST ?= $(SLICE)/final.v
 SLICE_CHAINS ?= $(SLICE)/chains.tsv
 TOP_FINAL_NETLIST ?= $(TOP)/final.v
-TOP_CHAINS ?= $(TOP)/final_chains.tsv
+TOP_CHAINS ?= $(TOP)/chains.tsv
 
 # netlist of the stitched slice, which its stage does not write
 $(SLICE)/stitch.v: $(SLICE)/stitch.odb

@@ -76,7 +76,7 @@ HANDOFF_TOP := $(TOP)/final.gds=lutx_top.gds $(TOP)/final.def=lutx_top.def $(TOP
     $(foreach corner,ss tt ff,$(TOP)/views/lutx_top_$(corner).lib=lutx_top_$(corner).lib) \
     $(TOP)/final.v=lutx_top.v $(TOP)/final.spef=lutx_top.spef \
     $(foreach name,func.sdc shift.sdc pins.tsv budgets.tsv clock_ss.txt clock_ff.txt,$(HANDOFF_WORK)/lutx_top.$(name)=lutx_top.$(name)) \
-    $(TOP)/final_chains.tsv=lutx_top.chains.tsv freeze/lutx_top.floorplan.tsv=lutx_top.floorplan.tsv \
+    $(TOP)/chains.tsv=lutx_top.chains.tsv freeze/lutx_top.floorplan.tsv=lutx_top.floorplan.tsv \
     signoff/lutx_top.bumps.toml=lutx_top.bumps.toml
 HANDOFF_SLICE := $(SLICE)/final.gds=lutx_slice.gds $(SLICE)/final.def=lutx_slice.def \
     $(SLICE)/views/lutx_slice.lef=lutx_slice.lef \

@@ -20,10 +20,6 @@ report_top eco_routed
 # nets whose pins the repair changes are routed again.
 global_route -start_incremental
 
-# scan order of the RTL
-source [file join [file dirname [info script]] rechain.tcl]
-rechain [file join $::env(STAGE_DIR) chains.tsv] [file join $::env(STAGE_DIR) final_chains.tsv]
-
 # slices' clocks
 source [file join [file dirname [info script]] slice_clocks.tcl]
 balance_slice_clocks 20 21
@@ -40,13 +36,6 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc ${base}_drc.rpt {*}$route_args
 puts "markers left after mending: [finish_route]"
-
-# The slices' scan pins now join across the strip, and the repair above judged those new wires
-# by their global routes. Rounds on the extracted wires mend what that left.
-repair_routed_timing -setup_margin 5 -hold_margin 10 \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-    -design_args {-slew_margin 15 -cap_margin 10} -route_args $route_args
-puts "markers left after repair on extracted wires: [finish_route]"
 detailed_route -check_only -output_drc ${base}_drc.rpt
 puts "antenna violations: [check_antennas -report_file ${base}_antenna.txt]"
 
@@ -57,7 +46,7 @@ check_placement -verbose
 puts "wiring faults: [check_wiring]"
 
 source [file join [file dirname [info script]] chains.tcl]
-puts "scan stages in order: [check_chains [file join $::env(STAGE_DIR) final_chains.tsv]]"
+puts "scan stages in order: [check_chains [file join $::env(STAGE_DIR) chains.tsv]]"
 
 # the DEF is written before extraction, which drops the router's patches
 write_stage

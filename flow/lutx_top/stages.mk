@@ -136,13 +136,12 @@ $(TOP)/routed.odb $(TOP)/routed.def $(TOP)/routed.v $(TOP)/routed.spef &: $(TOP)
 	    $(call PNR_RUN,$(TOP_FLOW)/route.tcl,$(TOP)/route.log)
 	@cat $(TOP)/route_summary.txt
 
-# the slices joined in the scan order of the RTL, their clocks brought up to the top's, and
-# repair of the last misses on the extracted wires of the routed top
-$(TOP)/eco.stamp: $(TOP)/routed.odb $(TOP)/chains.tsv $(TOP_CLOSING_FLOW) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/rechain.tcl $(TOP_FLOW)/slice_clocks.tcl \
+# the slices' clocks brought up to the top's, and repair of the last misses on the extracted wires of the routed top
+$(TOP)/eco.stamp: $(TOP)/routed.odb $(TOP)/chains.tsv $(TOP_CLOSING_FLOW) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/slice_clocks.tcl \
     $(TOP_SDC_PARTS) $(TOP_FAST_LIBS) FORCE
 	$(call stamp,$(PNR_VERSION) dont_use=$(PNR_DONT_USE))
 
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final_chains.tsv &: $(TOP)/eco.stamp
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/eco.stamp
 	INPUT_DB=$(TOP)/routed.odb OUTPUT_DB=$(TOP)/final.odb \
 	    $(call PNR_RUN,$(TOP_FLOW)/eco.tcl,$(TOP)/eco.log)
 	@cat $(TOP)/eco_summary.txt
