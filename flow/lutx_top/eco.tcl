@@ -25,13 +25,19 @@ source [file join [file dirname [info script]] slice_clocks.tcl]
 balance_slice_clocks 20 21
 
 # repair
-# On the same parasitics the timer here read the slew of one long net 10% under sign-off's
-# timer, so slew is repaired with a margin of 15%, and again after hold repair, whose buffers
-# load nets.
-repair_design -slew_margin 15 -cap_margin 10
+# Both modes hold scan_en and test_mode by case analysis, under which the timer here computes no
+# slew on their trees, while sign-off's timer still holds them to the limit. Their case analysis
+# is lifted in the functional mode while slew and load are repaired, and set again for timing.
+# Slew is repaired again after hold repair, whose buffers load nets.
+proc repair_limits {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+repair_limits
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
-repair_design -slew_margin 15 -cap_margin 10
+repair_limits
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc ${base}_drc.rpt {*}$route_args
