@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before design work began. The rev
      - low
      - One refused grant stopped issue until the overflow queue drained and left the port idle for about six cycles.
      - The cost is stated in the specification for the register file's scheduler.
-     - ``grants`` reports the idle cycles after one refused grant (FIGURE refused_grant_idle_cycles) against the stated cost.
+     - ``grants`` checks the beats edge by edge around one refused grant against the stated outcome (five lookups queued, Interface of lutx_top, section Latency) and reports the idle cycles (FIGURE refused_grant_idle_cycles).
    * - DR-13
      - high
      - With the ``clk`` copies reset by ``rst_n``, a reset of ``clk`` alone returned the lane masks and thresholds to their defaults until the ring node sent an update 27 to 40 cycles later, and a reset shorter than one ring cycle was never seen by the node.

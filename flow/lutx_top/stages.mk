@@ -94,7 +94,7 @@ top-early: $(TOP)/place.def
 
 # Stages from the clock tree on time setup at SS and hold at SS and FF in one session, with each
 # slice view at its own corner.
-.PHONY: top-stitch top-cts top-route top-gds top-views top-congestion
+.PHONY: top-stitch top-cts top-route top-gds top-views top-congestion top-routed-picture
 SLICE_FAST_LIB ?= $(SLICE)/views/lutx_slice_ff.lib
 SLICE_CHAINS ?= $(SLICE)/chains.tsv
 TOP_FAST_LIBS := $(FAST_LIBS) $(SLICE_FAST_LIB)
@@ -185,3 +185,8 @@ $(TOP)/views/lutx_top_%.lib: $(TOP)/views.stamp
 	mkdir -p $(@D)
 	INPUT_DB=$(TOP)/final.odb VIEW_LIBS="$(VIEW_LIBS)" VIEW_CORNER=$* VIEW_OUT=$@ SDC_FILE=$(TOP_SDC) \
 	    $(call PNR_RUN,$(TOP_FLOW)/views.tcl,$(TOP)/views_$*.log)
+
+# picture of the routed top for the README, small enough to commit
+top-routed-picture: $(TOP)/final.def flow/common/routed_picture.tcl
+	DEF_FILE=$(TOP)/final.def LEF_FILES="$(TOP_LEFS)" IMAGE=runs/lutx_top_routed.png IMAGE_WIDTH=960 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit flow/common/routed_picture.tcl > $(TOP)/routed_picture.log 2>&1
