@@ -25,17 +25,17 @@ The RTL is written for ``LANES`` = 32. A build of 16 lanes, which the requiremen
 Pipeline
 --------
 
-==== ====== ====================================================== ===========================================
+===== ====== ====================================================== ===========================================
 Stage Level  Register                                               Work in the cycle that ends at it
-==== ====== ====================================================== ===========================================
-T0   top    operand port register, operation port register         port capture
-T1   top    issue register (operand and decoded operation)         pairing, decode, queue bypass, credit check
-T2   top    four 256-bit index registers, 512-bit table-write reg. unpacking crossbar
-S1   slice  slice input register                                   wire from the top's centre to each slice
-S2   slice  lane result register, table copies                     entry select in every lane, table write
-S3   slice  slice output register                                  overflow-queue bypass or queue read
-T3   top    result port register                                   wire from each slice to the north edge
-==== ====== ====================================================== ===========================================
+===== ====== ====================================================== ===========================================
+T0    top    operand port register, operation port register         port capture
+T1    top    issue register (operand and decoded operation)         pairing, decode, queue bypass, credit check
+T2    top    four 256-bit index registers, 512-bit table-write reg. unpacking crossbar
+S1    slice  slice input register                                   wire from the top's centre to each slice
+S2    slice  lane result register, table copies                     entry select in every lane, table write
+S3    slice  slice output register                                  overflow-queue bypass or queue read
+T3    top    result port register                                   wire from each slice to the north edge
+===== ====== ====================================================== ===========================================
 
 The grant ``rf_res_ready`` passes G1 (the top's port register), G2 (each slice's input register, and a copy in the top) and G3 (beside S3, and a copy in the top). G2 starts a read of the overflow queue, which the macro captures at the edge that loads G3. G3 selects for S3 either the lane result, the queue's output, or nothing. The top runs the same queue control as the slices (``lutx_ovq_ctl``) on the same inputs, so it knows in every cycle whether a beat enters S3, without a signal back from the slices.
 
