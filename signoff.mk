@@ -32,6 +32,7 @@ signoff_summary = $(PYTHON) scripts/signoff_summary.py --results $(SIGNOFF_RESUL
     --checks $(foreach check,$(SIGNOFF_CHECKS),$(call signoff_key,$(check))) --report $(SIGNOFF_RESULTS)/summary.txt
 
 # The whole runs go one after the other, because the top's levels check reads the slice's run.
+# Each writes its figures to runs/signoff.csv, which later runs and CI compare with.
 # The own checks run each in a make of its own, one at a time, so that no two makes remake one stamp.
 signoff:
 	rm -rf $(SIGNOFF_RESULTS)
@@ -39,7 +40,7 @@ signoff:
 	@echo "signoff: build"
 	@{ $(MAKE) --no-print-directory $(SIGNOFF_BUILD); } > $(SIGNOFF_RESULTS)/build.log 2>&1; \
 	    echo "exit $$?" > $(SIGNOFF_RESULTS)/build.status; echo "signoff: build $$(cat $(SIGNOFF_RESULTS)/build.status)"
-	@$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_item,$(level),$(SIGNOFF) run signoff/$(level).toml -j $(THREADS) \
+	@$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_item,$(level),$(SIGNOFF) run signoff/$(level).toml --record -j $(THREADS) \
 	    --out $(BUILD)/signoff/$(level) 2> $(SIGNOFF_RESULTS)/$(level).err);)
 	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_item,$(call signoff_key,$(check)), \
 	    $(MAKE) --no-print-directory -k $(call signoff_target,$(check)));)
