@@ -20,6 +20,8 @@ static drop               ``scripts/drop.tcl``         routed database of a leve
 
 The self-tests run as ``slice-scan-shift-self-test``, ``top-scan-shift-self-test``, ``four-state-self-test`` (RTL and synthesized netlists), ``four-state-final-self-test``, ``vt-share-self-test``, ``slice-clock-report-self-test`` and ``drop-self-test``. The target ``checks`` runs the checks of the RTL, the synthesized netlists and the slice, and ``checks-self-test`` their self-tests. The checks that need the routed top run as ``checks-routed`` (the top's scan shift, the four states of the routed netlists and the flat timing) and ``checks-routed-self-test`` (with ``top-scan-shift-self-test``, ``four-state-final-self-test`` and ``flat-timing-self-test``), and the top's clock report runs alone. The simulator and the layout tool are those of tools/, and every simulation uses at most three threads.
 
+``make signoff`` runs every check and self-test of this document after the whole sign-off of both levels, each in a make of its own so that a failure stops none of the others, and ``scripts/signoff_summary.py`` then prints one table of the runs' verdicts, their failed and open items and the checks' results. The summary fails an item whose record is missing or does not parse, a whole run whose verdict line and report disagree, and a check that exits 0 while its log ends on a failure. A failed check whose name is a row of ``signoff/pending`` counts as open. The summary's self-test (``signoff-summary-self-test``) plants thirteen bad records and passes only if each one fails.
+
 Cell models
 -----------
 

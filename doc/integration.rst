@@ -84,14 +84,15 @@ The chip's bump map is not known to the block. The drop analysis of the top ther
 
 The static drop allowed is 3% of the supply per rail. The two levels add, so the limit is shared between them.
 
-======================= ===== ========================== =================== ==============================
-Part of the rail        Share Last measured              Run                 Final sign-off
-======================= ===== ========================== =================== ==============================
-bumps to the slice pins 2.0%  5.34% on VDD, 4.96% on VSS ``top-signoff-1``   release run of the top, open
-inside each slice       1.0%  0.58%                      ``slice-signoff-2`` release run of the slice, open
-======================= ===== ========================== =================== ==============================
+=================================== ===== ============================== ============
+Part of the rail                    Share Release run (own drop check)   Run
+=================================== ===== ============================== ============
+bumps to the slice pins, and the    2.0%  1.604% on VDD, 1.384% on VSS   ``release-1``
+top's own cells and macros
+inside each slice                   1.0%  0.694% on VDD, 0.701% on VSS   ``release-1``
+=================================== ===== ============================== ============
 
-The top's run counted 8.85 mW for each register file, where the locked limits now count the specification's 1.5 mW, so the top's drop has to be measured again. The shares of the final sign-off come from the release run of each level (``signoff run --release``), which has not been made. Both stay open until then. Sign-off's power figure for the workload run is 418.5 mW for ``lutx_top`` (``top-signoff-1``, with the register files at 8.85 mW) and 56.1 mW for ``lutx_slice`` (``slice-signoff-2``).
+Sign-off's power and drop checks can't run on the locked macro figures (Open items), so these figures come from the project's own drop check, which solves each rail of the routed database with the power of each instance from sign-off's power step, the macros at the specification's figures (1.587 mW for each register file, 3.108 mW for each overflow-queue SRAM) and each slice at its own total of 41.5 mW, fed at the assumed bump array. The top draws 244.2 mW on the workload run. At the top the worst node on ``VDD`` is a clock buffer beside register file 7 and on ``VSS`` register file 6, and the slices' pins lie at 0.57 to 0.61%.
 
 Clocks
 ------
@@ -120,7 +121,7 @@ Clock        Corner Registers         Insertion (ps) Mean (ps)      Skew (ps)
 ``ring_clk`` FF     all, 500          158.4 to 172.7 164.1          14.3
 ============ ====== ================= ============== ============== =========
 
-The reports are ``lutx_top.clock_ss.txt`` and ``lutx_top.clock_ff.txt`` of the hand-off, with a row for each instance and for the macros. The repair stage puts one buffer ahead of each slice's clock pin, so that the slices' registers lie within the top's spread (Closure of the top, section Slices' clocks). Every register lies within 24.3 ps of the mean at SS and 23.9 ps at FF, inside the project's band of 37 ps. Sign-off, which times each level alone, reads a skew of 21.9 ps in the slice and 33.2 ps at the top.
+The reports are ``lutx_top.clock_ss.txt`` and ``lutx_top.clock_ff.txt`` of the hand-off, with a row for each instance and for the macros. The repair stage puts one buffer ahead of each slice's clock pin, so that the slices' registers lie within the top's spread (Closure of the top, section Slices' clocks). Every register lies within 24.3 ps of the mean at SS and 23.9 ps at FF, inside the project's band of 37 ps. Sign-off, which times each level alone, reads a skew of 21.9 ps in the slice and 32.5 ps at the top (``release-1``).
 
 The port budgets count from the mean clock arrival at the block's registers, which the constraints take from the register nearest that mean. A chip that times the block by its Liberty view gets the insertion delay in the arcs and needs no clock latency of its own for the block.
 

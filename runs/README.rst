@@ -37,9 +37,11 @@ top, 8f24810                  route         +35.5       0        +7.5 FF   0    
 `top-closure-1`_, located     route         stalled     n/a      n/a       0          70      n/a
 `top-closure-1`_, rejoined    repair        -77.4 ext.  -1,232   +11.6 FF  0          0       n/a
 `top-closure-1`_, ce96637     repair        +11.6 ext.  0        +11.6 FF  0          0       95,171
+`release-1`_, slice ce96637   sign-off      +10.5 ext.  0        +10.5 FF  0          0       13,058
+`release-1`_, top ce96637     sign-off      +19.6 ext.  0        +11.4 FF  0          0       95,171
 ============================= ============= =========== ======== ========= ========== ======= ==========
 
-The ``top-closure-1`` rows are the top's routes of this closure on the slice of 6b53480: a new synthesized netlist with the ring reset bound in a flat-only file (stopped after 19 iterations of the router), the same with every change that the trials favoured (flops after slice 3 in slabs), the same with the stitching by location, the landed route with its chains rejoined in the repair stage, and the landed route with the repair stage of commit ce96637. Their slack is the flow's, at SS on extracted wires.
+The ``top-closure-1`` rows are the top's routes of this closure on the slice of 6b53480: a new synthesized netlist with the ring reset bound in a flat-only file (stopped after 19 iterations of the router), the same with every change that the trials favoured (flops after slice 3 in slabs), the same with the stitching by location, the landed route with its chains rejoined in the repair stage, and the landed route with the repair stage of commit ce96637. Their slack is the flow's, at SS on extracted wires. The ``release-1`` rows are the whole sign-off runs of release 1.0, on sign-off's extraction.
 
 The rows of 6b53480 and f46d5a1 come from one clean checkout built at six threads: the slice at 6b53480, the top at f46d5a1 on that slice's views. The top's routed row is timed by the flow's own extraction before the repair stage, and the sign-off rows on sign-off's extraction at the top level, with each slice as its timing view. The two rows below them (late chains, bands back) are the stitchings that put every top flop after slice 3. Neither was repaired, and the first also had the denser M8 and M9 straps. Flat timing across both levels on the f46d5a1 top is in `flat-timing-1`_.
 
@@ -58,3 +60,4 @@ The slice rows from e4229c3 come from that commit's flow run from a clean checko
 .. _top-signoff-1: top-signoff-1.rst
 .. _flat-timing-1: flat-timing-1.rst
 .. _top-closure-1: top-closure-1.rst
+.. _release-1: release-1.rst

@@ -3,6 +3,7 @@ lutx_slice,bench_cycles,1827
 lutx_slice,bench_lanes_per_slice,32
 lutx_slice,bench_refused_grant_blocked_cycles,5
 lutx_slice,bench_refused_grant_idle_cycles,4
+lutx_slice,bench_refused_grant_queued_beats,5
 lutx_slice,bench_result_bits_per_cycle,4096
 lutx_slice,cell_area_um2,6773.84
 lutx_slice,core_area_um2,13993.5
