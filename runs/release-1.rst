@@ -15,13 +15,13 @@ lutx_slice  SIGNOFF FAIL            failed: record; open: power, ir
 lutx_top    SIGNOFF FAIL            failed: levels, record; open: equiv, rtl, power, ir, exceptions
 =========== ======================= ===================================================================
 
-The record check failed because ``runs/signoff.csv`` still held the figures of earlier layouts: the slice's lacked the bench's new figure ``refused_grant_queued_beats``, and the top's held a power figure that sign-off can no longer measure. The top's levels check then saw the slice's FAIL. Neither concerns the design. The whole runs were repeated with ``--record`` on the working build of the same commit, whose DEFs are the same, so that the figures of this layout stand in the record:
+The record check failed because ``runs/signoff.csv`` still held the figures of earlier layouts: the slice's lacked the bench's new figure ``refused_grant_queued_beats``, and the top's held a power figure that sign-off can no longer measure. The top's levels check then saw the slice's FAIL. Neither concerns the design. The whole runs were repeated with ``--record`` on the working build of the same commit, whose DEFs are the same, so that the figures of this layout stand in the record. The slice's run ended OPEN. The top's run was stopped at landing while its DRC ran (the DRC of the top's release run took 84 minutes), so ``runs/signoff.csv`` still holds the top's figures of commit f46d5a1, its power figure included, and the top's next whole run fails its record check until a recorded run of the top is made:
 
 =========== ======================= ===================================================================
 Level       Verdict                 Open
 =========== ======================= ===================================================================
 lutx_slice  SIGNOFF OPEN            power, ir (26 passed)
-lutx_top    TOP_RECORD_VERDICT
+lutx_top    not finished            stopped at landing, during DRC, with every other check as in the release run
 =========== ======================= ===================================================================
 
 ``signoff run --release`` judged both levels of the same layout:
@@ -33,7 +33,7 @@ lutx_slice  SIGNOFF FAIL            power, ir, record (26 passed)
 lutx_top    SIGNOFF FAIL            equiv, rtl, power, ir, exceptions, levels, record (23 passed)
 =========== ======================= ===================================================================
 
-Under the release bars every open item fails. Beyond the open items, the release runs failed only on the record, which the runs with ``--record`` after them have written, and at the top on the slice's level check, which follows the slice's verdict.
+Under the release bars every open item fails. Beyond the open items, the release runs failed only on the record, which the slice's recorded run has since written and the top's has not, and at the top on the slice's level check, which follows the slice's verdict.
 
 Figures
 -------

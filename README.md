@@ -4,7 +4,7 @@ Dziggetai-LUTX is the table-lookup vector expansion pipe of a server CPU's matri
 
 ![Routed lutx_top: the top's wires in the strip above the four slices, which are drawn as their abstracts](runs/lutx_top_routed.png)
 
-**The design is not signed off.** Both levels end their whole sign-off SIGNOFF OPEN. At both, sign-off's power and drop checks can't run, because the command refuses the negative macro figures of the locked limits (a fault of the command; the own drop check stands in and passes). At the top, the slices' 66 scan inputs differ from the RTL and one timing exception matches no path, each after three attempts that failed. Every open item stands in `signoff/pending` with its figure and cause.
+**The design is not signed off.** The slice's recorded whole run ends SIGNOFF OPEN, with only sign-off's power and drop checks open: they can't run on the locked macro figures, a fault of the command, and the own drop check stands in and passes. The top's whole run has five open items: the same two checks, the slices' 66 scan inputs in the equivalence and RTL comparison, and one timing exception, each of the last two open after three attempts that failed. The top's run also fails its record check, because `runs/signoff.csv` still holds the top's figures of commit f46d5a1 (a recorded run of this layout was stopped at landing), and its levels check followed the slice's verdict of the clean run, which failed on the same record. Every open item stands in `signoff/pending` with its figure and cause.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -28,11 +28,11 @@ Dziggetai-LUTX is the table-lookup vector expansion pipe of a server CPU's matri
 | mutants | 85% and 70% | 93.3% and 85% (top) | `release-1`, ce96637 |
 | coverage | 90% of lines and branches | 100% and 100% | `release-1`, ce96637 |
 
-Every figure comes from the release run (`runs/release-1.rst`): one `make signoff` from a clean checkout of commit ce96637, whose layout later commits leave unchanged, with the whole runs repeated with `--record` on the same layout. `runs/README.rst` lists every run with its commit, and `runs/top-closure-1.rst` records how each open class of the top was closed or why it stays open.
+Every figure comes from the release run (`runs/release-1.rst`): one `make signoff` from a clean checkout of commit ce96637, whose layout later commits leave unchanged, with the slice's whole run repeated with `--record` on the same layout. `runs/README.rst` lists every run with its commit, and `runs/top-closure-1.rst` records how each open class of the top was closed or why it stays open.
 
 ## Release 1.0
 
-Release 1.0 is commit ce96637 with the documents and records of the commits after it. Its views for chip integration come from `make handoff` (`doc/integration.rst`). It is not signed off: `signoff run --release` fails at both levels on the open items above, and besides them only on the record of figures, which the recorded whole runs of the same layout have since written, and at the top on the slice's verdict. Signed off are setup, hold, slew and load at both levels, equivalence and RTL comparison of the slice, crossings, DRC, LVS, routing, the bench with its coverage and mutants, and the goals. Open are the power and drop checks of both levels (a fault of the command, with the own drop check passing), and at the top the slices' scan inputs (equivalence and RTL comparison) and one timing exception.
+Release 1.0 is commit ce96637 with the documents and records of the commits after it. Its views for chip integration come from `make handoff` (`doc/integration.rst`). It is not signed off: `signoff run --release` fails at both levels on the open items above, and besides them only on the record of figures (written since for the slice, not yet for the top) and, at the top, on the slice's verdict. Signed off are setup, hold, slew and load at both levels, equivalence and RTL comparison of the slice, crossings, DRC, LVS, routing, the bench with its coverage and mutants, and the goals. Open are the power and drop checks of both levels (a fault of the command, with the own drop check passing), and at the top the slices' scan inputs (equivalence and RTL comparison) and one timing exception.
 
 ## Documents
 
