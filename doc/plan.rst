@@ -29,13 +29,15 @@ Pipeline
 Stage Level  Register                                               Work in the cycle that ends at it
 ===== ====== ====================================================== ===========================================
 T0    top    operand port register, operation port register         port capture
-T1    top    issue register (operand and decoded operation)         pairing, decode, queue bypass, credit check
-T2    top    four 256-bit index registers, 512-bit table-write reg. unpacking crossbar
+T1    top    issue register, operand in sixteen 64-bit parts    pairing, decode, queue bypass, credit check
+T2    top    four 256-bit index, two 512-bit table-write registers unpacking crossbar
 S1    slice  slice input register                                   wire from the top's centre to each slice
 S2    slice  lane result register, table copies                     entry select in every lane, table write
 S3    slice  slice output register                                  overflow-queue bypass or queue read
 T3    top    result port register                                   wire from each slice to the north edge
 ===== ====== ====================================================== ===========================================
+
+The operand queue is sixteen banks, one for each register file. Bank ``i`` holds operand bits ``64*i + 63 : 64*i`` in its file, with its part of the tail register, the head and bypass choice and its 64 bits of T1, so that a bank takes in its part of T0 and sends out only its part of T1. The queue's pointers, count and the pairing logic are shared and sit with the operation FIFO. The crossbar and T2 are in two halves, ``g_half[0]`` for slices 0 and 1 and ``g_half[1]`` for slices 2 and 3. Each half has its own copy of the table-write register and of the valid and control registers, loaded from operand bits 511 to 0, which the eastern half needs for its index fields anyway.
 
 The grant ``rf_res_ready`` passes G1 (the top's port register), G2 (each slice's input register, and a copy in the top) and G3 (beside S3, and a copy in the top). G2 starts a read of the overflow queue, which the macro captures at the edge that loads G3. G3 selects for S3 either the lane result, the queue's output, or nothing. The top runs the same queue control as the slices (``lutx_ovq_ctl``) on the same inputs, so it knows in every cycle whether a beat enters S3, without a signal back from the slices.
 
@@ -90,11 +92,24 @@ Floorplan
 
 The slice outline is the synthesized cell area with every flop swapped for its scan twin, plus the area of the four overflow-queue macros, divided by the starting utilization of 0.58. This gives 109.296 by 194.4 um, with the macros in one column on the east edge, pins facing west, vector 0 at the north. The derivation, the pin assignment and the port budgets are in Budgets of lutx_slice.
 
-The top die follows from the slice. Its height is set by two columns of parts that can't be shortened. The slice is 194.4 um tall because its four overflow-queue macros (46.8 um each) stand in one column along its east edge, with the pitch that their pins and the rails need. The strip above the slices is 69 um tall, set by the horizontal wires that leave the centre (about 512 index bits and 512 table-write bits each way, and the operation) and by the row of operand-queue macros (28 um) along the north edge. The width is set by the four slices in R0 with channels of 9.94 um and 5.18 um of top area at each end, 477.36 um. The die is therefore 477.36 by 265.68 um, 1.80 to 1, which is the rectangle of about 2 to 1 that the requirements ask for.
+The top die follows from the slice. Its height is set by two columns of parts that can't be shortened. The slice is 194.4 um tall because its four overflow-queue macros (46.8 um each) stand in one column along its east edge, with the pitch that their pins and the rails need. The strip above the slices is 69 um tall, set by the horizontal wires that cross it (about 1,090 at the centre, see below) and by the row of operand-queue macros (28 um) along the north edge. The width is set by the four slices in R0 with channels of 9.94 um and 5.18 um of top area at each end, 477.36 um. The die is therefore 477.36 by 265.68 um, 1.80 to 1, which is the rectangle of about 2 to 1 that the requirements ask for.
 
 An exact 2 to 1 would cost area and gain nothing. At the same height it needs a width of 531.36 um, so 54 um of empty top area (14,300 um2, 11% of the die) would be added at the ends, where no logic or wire needs it. At the same width it needs a height of 238.68 um, which leaves a strip of 42 um, taken up by the 28 um macro row and the 14 um band of T3 with no room for the buses. The outline and the die area of 126,825 um2 were frozen with the RTL (section RTL freeze), and every later layout is held to them.
 
-The sixteen operand-queue macros stand in one row along the top of the strip, the western eight mirrored so that every pin side faces the centre, with a pin channel on each side. Each bank's 64 operand bits enter on M7 directly above the bank, so an operand bit drops to its port register and its bank, and only one wire per bit travels to the centre. T1, the crossbar and the four T2 groups are held in the 64.8 um gap at the centre of the row, and T3 in a band along the tops of the slices, under each slice's own result pins on M5.
+The sixteen operand-queue macros stand in one row along the top of the strip, the western eight mirrored so that every pin side faces the centre, with a pin channel on each side. Each bank's 64 operand bits enter on M7 directly above the bank, so an operand bit drops to its port register and its bank, and only one wire per bit travels to the centre. Each bank's part of T0, its tail, head and bypass choice and its part of T1 are placed in the rows below its register file, so that an operand bit meets its queue entry where both arrive and only the T1 bit travels. The crossbar and the T2 registers of each slice are placed over that slice, below the queue row, and each half's table-write register over the boundary between its two slices. T3 is held in a band along the tops of the slices, under each slice's own result pins on M5.
+
+Every horizontal wire of the top runs in the strip on M2, M4 and M6, because the slices leave only M7 above them and M8 carries supply. At each vertical cut of the strip, the wires that cross on each of these layers must stay at or below 70% of the tracks that the grid, the macros and the cells' pin access leave. Below the queue row a cut has about 888 M2, 832 M4 and 624 M6 tracks in the 40 um between the row and the T3 band's cells, and 437 M6 tracks over the row. The wires that cross follow from the buses:
+
+============================== ===================================================================
+Cut                            Wires that cross, from the netlist's buses
+============================== ===================================================================
+centre (x = 238.7 um)          512 T1 bits of the western banks for the eastern crossbar half and its table-write register, 480 T1 bits of the eastern banks for the western half, 14 of the decoded operation, the bank controls and the scan and ring hops, about 1,090
+slice 0 to slice 1             480 T1 bits for the crossbar of slice 0, 512 table-write bits from the western register, about 1,000
+slice 2 to slice 3             480 T1 bits for the crossbar of slice 3, 512 table-write bits, about 1,000
+inside a bank's own columns    its own 64 T0 and 64 T1 bits run vertically, two gated clock nets run 28 um to the file's pins
+============================== ===================================================================
+
+The T1 to T2 hop is up to about 340 um, from a bank at one end of the row to the crossbar of the slice at the other, followed by the crossbar's selection in the same cycle. At SS it takes about 280 ps on M4 and M6 with repeaters, so these nets are kept off M2, where the resistance would cost about another 100 ps. The T2 to S1 hop is then short. The latency stays six cycles and the throughput 4,096 bits per cycle. The demand and supply at every cut and layer, measured from the placed netlist and its trial global route, are given in the run records of the top's placement.
 
 Router wires run on M2 to M6 in the slices and on M2 to M7 at the top, and M1 holds only the cells' own shapes. A router wire on M1 beside a cell's V0 cut breaks the kit's rule that a V0 and the M1 around it are equally wide. The power grid has M1 and M2 rails and M5 and M6 straps in the slices, whose supply pins are the M6 straps, and M7 over the whole die with M8 and M9 at the top. The M9 straps are the top's supply pins. The static drop limit of 3% per rail is shared as 1.0% inside a slice and 2.0% from the bumps to the slice pins.
 
@@ -103,7 +118,7 @@ The chip's bump map is not known to the block, so the drop analysis of the top a
 Clocking
 --------
 
-``clk`` enters at the centre of the north edge of the top and at the middle of each slice's pin row. Inside the slice, the overflow-queue macros' clock pins hang on the register tree, and ``ring_clk`` has a tree of its own. The slice's insertion delay is about 260 ps at SS, with a spread of 25 ps over 7,036 registers.
+``clk`` enters at the centre of the north edge of the top and at the middle of each slice's pin row. Each operand-queue register file has its write clock gated by its write enable and its read clock by its read enable, through the clock-gate wrapper with the test pin on ``scan_en``. A file's read data holds while its read clock is stopped, so the head of the queue stays valid between reads. The queue is empty whenever a register-file write port is free, and with free clocks its sixteen files took 141.5 of the top's 418.5 mW, 116.2 mW of it clock-pin energy (sign-off power at the top, release 1.0). The tap-cell halos leave no rows beside a file's clock pins, so each pair of gates stands in the first row below its file, about 28 um from the pins, and a gate of four times the wrapper's drive strength is put in its place during placement, because the wrapper's gate over that wire gives about 225 ps of slew against the pin's limit of 60 ps. The 32 gated clock nets run in the files' pin channels. The overflow-queue SRAMs in the slices keep free clocks in this release, because the slice is signed off with them. Inside the slice, the overflow-queue macros' clock pins hang on the register tree, and ``ring_clk`` has a tree of its own. The slice's insertion delay is about 260 ps at SS, with a spread of 25 ps over 7,036 registers.
 
 RTL freeze
 ----------
