@@ -51,6 +51,7 @@
     "top": "lutx_tb",
     "files": [
       "rtl/lutx_opq_ram.sv",
+      "rtl/lutx_opq_bank.sv",
       "rtl/lutx_top_gated_register.sv",
       "rtl/lutx_top_ring.sv",
       "rtl/lutx_op_fifo.sv",

@@ -15,6 +15,7 @@
     "rtl/lutx_lane_group.sv",
     "rtl/lutx_slice.sv",
     "rtl/lutx_opq_ram.sv",
+    "rtl/lutx_opq_bank.sv",
     "rtl/lutx_top_gated_register.sv",
     "rtl/lutx_top_ring.sv",
     "rtl/lutx_op_fifo.sv",
