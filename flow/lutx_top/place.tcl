@@ -119,84 +119,152 @@ foreach bterm [$block getBTerms] {
 }
 puts "result nets held: $held"
 
-set group [guide $block centre $gap_west $band_top $gap_east $core_top]
-
 proc is_sequential {inst} {
     set master [$inst getMaster]
     expr {[$master isBlock] || [$master isSequential] || [regexp {^(SDF|DFF|ICG)} [$master getName]]}
 }
 
-set members {}
-set cone {}
-foreach inst [$block getInsts] {
-    if {![regexp {^u_unpack\.|^u_issue\.(u_)?t1_} [$inst getName]]} continue
-    dict set members [$inst getName] $inst
-    if {[regexp {^u_unpack\.} [$inst getName]] && [$inst findITerm D] ne "NULL"} {
-        lappend cone [[$inst findITerm D] getNet]
+# the cells that reach the D pins of the given registers without passing another register
+proc input_cone {block registers} {
+    set found {}
+    set nets {}
+    foreach inst $registers {
+        if {[$inst findITerm D] ne "NULL"} {
+            lappend nets [[$inst findITerm D] getNet]
+        }
     }
-}
-while {[llength $cone]} {
-    set net [lindex $cone end]
-    set cone [lrange $cone 0 end-1]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {[dict exists $members [$driver getName]] || [is_sequential $driver]} continue
-        dict set members [$driver getName] $driver
-        foreach input [$driver getITerms] {
-            if {[$input isInputSignal]} {
-                lappend cone [$input getNet]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[dict exists $found [$driver getName]] || [is_sequential $driver]} continue
+            dict set found [$driver getName] $driver
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend nets [$input getNet]
+                }
             }
         }
     }
+    return [dict values $found]
 }
-# The inverters that restore the polarity of the T2 registers stay beside them. Placed on their
-# own, they went to the middle of their slice pins, and a bus then left the region twice.
-foreach inst [dict values $members] {
-    if {![regexp {^u_unpack\.} [$inst getName]] || [$inst findITerm QN] eq "NULL"} continue
-    set net [[$inst findITerm QN] getNet]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        set load [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
-            dict set members [$load getName] $load
+
+proc instances_matching {block pattern} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            lappend found $inst
         }
     }
+    return $found
 }
-# table-write bus
-# Each bit is split at its driver into a west net for slices 0 and 1 and an east net for
-# slices 2 and 3, both driven from the centre, so that the bus leaves it once each way.
-set slice_0 [$block findInst u_slice_0]
-for {set k 0} {$k < 512} {incr k} {
-    set net [[$slice_0 findITerm "tw_data\[$k\]"] getNet]
-    set driver [net_driver $net]
-    set master [[$driver getInst] getMaster]
-    if {[regexp {^(INV|BUF)} [$master getName]]} {
-        set source [[[$driver getInst] findITerm A] getNet]
-    } else {
-        set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-        set source $net
-    }
-    set east [odb::dbInst_create $block $master tw_east_$k]
-    [$east findITerm A] connect $source
-    set east_net [odb::dbNet_create $block tw_east_net_$k]
-    [$east findITerm Y] connect $east_net
-    foreach s {2 3} {
-        set iterm [[$block findInst u_slice_$s] findITerm "tw_data\[$k\]"]
-        $iterm disconnect
-        $iterm connect $east_net
-    }
-    dict set members [$east getName] $east
-}
-global_connect
 
-dict for {name inst} $members {
-    $group addInst $inst
+# Each bank's part of T0, its tail, head and bypass choice and its part of T1 keep to the rows
+# below its register file, so that only T1 leaves the bank. The crossbar halves and T2 take the
+# rest of the strip over their own slices, in a lower band under the banks and at full height
+# beside them.
+set split_y [expr {$band_top + [ord::microns_to_dbu 8.0]}]
+set channel [ord::microns_to_dbu 3.24]
+set bank_spans {}
+set gate_places {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+    regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $channel}]
+    set x2 [expr {[$box xMax] + $channel}]
+    lappend bank_spans [list $x1 $x2]
+    set group [guide $block bank_$index $x1 $split_y $x2 $core_top]
+
+    set registers [instances_matching $block "^u_issue\\.(u_opq\\.g_bank\\\\?\\\[$index\\\\?\\\]\\.|u_t0_operand\\.g_group\\\\?\\\[$index\\\\?\\\]\\.)"]
+    set members {}
+    foreach member [concat $registers [input_cone $block $registers]] {
+        if {[string match *_gate.u_icg [$member getName]] && [string match *u_ram* [$member getName]]} continue
+        dict set members [$member getName] $member
+    }
+    dict for {name member} $members {
+        $group addInst $member
+    }
+
+    # The gates of the file's clocks stand in the first row below it, beside its pin edge, and
+    # are four times as strong as the wrapper's, because the row is 28 um from the pins.
+    set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] + [ord::microns_to_dbu 0.5] : [$box xMin] - [ord::microns_to_dbu 2.0]}]
+    set row_y ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMax] <= [$box yMin] && [$row_box xMin] <= $pin_x && $pin_x + [ord::microns_to_dbu 3.0] <= [$row_box xMax]} {
+            if {$row_y eq "" || [$row_box yMin] > $row_y} {
+                set row_y [$row_box yMin]
+                set row_orient [$row getOrient]
+            }
+        }
+    }
+    set site [ord::microns_to_dbu 0.054]
+    set gate_x [expr {($pin_x / $site) * $site}]
+    foreach port {write read} {
+        set gate [instances_matching $block "^u_issue\\.u_opq\\.g_bank\\\\?\\\[$index\\\\?\\\]\\.u_bank\\.u_ram\\.u_${port}_gate\\."]
+        if {[llength $gate] != 1} {
+            error "expected one $port clock gate for bank $index, found [llength $gate]"
+        }
+        $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+        lappend gate_places [list $gate $gate_x $row_y $row_orient]
+        set gate_x [expr {$gate_x + ([$inst getOrient] eq "MY" ? 1 : -1) * [ord::microns_to_dbu 1.728]}]
+    }
 }
-puts "centre region: [dict size $members] instances"
+puts "bank regions: [llength $bank_spans], clock gates: [llength $gate_places]"
+
+set slice_spans {}
+foreach s {0 1 2 3} {
+    set box [dict get $slice_boxes $s]
+    lappend slice_spans [list [$box xMin] [$box xMax]]
+}
+set bank_spans [lsort -integer -index 0 $bank_spans]
+foreach half {0 1} {
+    set low [lindex $slice_spans [expr {2 * $half}] 0]
+    set high [lindex $slice_spans [expr {2 * $half + 1}] 1]
+    set inner [lrange $bank_spans [expr {8 * $half}] [expr {8 * $half + 7}]]
+    set inner_low [lindex $inner 0 0]
+    set inner_high [lindex $inner end 1]
+    set region [odb::dbRegion_create $block half_$half]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $low $band_top $high $split_y
+    odb::dbBox_create $region $low $split_y $inner_low $core_top
+    odb::dbBox_create $region $inner_high $split_y $high $core_top
+    set group [odb::dbGroup_create $region half_$half]
+
+    set registers [instances_matching $block "^g_half\\\\?\\\[$half\\\\?\\\]\\."]
+    set members {}
+    foreach member [concat $registers [input_cone $block $registers]] {
+        dict set members [$member getName] $member
+    }
+    # the inverters that restore the T2 registers' polarity stay beside them
+    foreach register $registers {
+        if {[$register findITerm QN] eq "NULL"} continue
+        set net [[$register findITerm QN] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
+                dict set members [$load getName] $load
+            }
+        }
+    }
+    dict for {name member} $members {
+        $group addInst $member
+    }
+    puts "crossbar half $half: [dict size $members] instances"
+}
 
 global_placement -timing_driven -routability_driven -density 0.6 -keep_resize_below_overflow 0
+
+# the file clock gates go to their rows, and legalizing moves them to the nearest free sites
+foreach place $gate_places {
+    lassign $place gate x y orient
+    $gate setOrient $orient
+    $gate setLocation $x $y
+}
 
 # The guides have done their work once the cells are spread. Buffers that repair puts on a net
 # of a guided cell join its group, and legalizing pulled such buffers on the long buses back
