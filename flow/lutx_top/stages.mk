@@ -88,6 +88,20 @@ $(TOP)/place.png: $(TOP)/picture.stamp
 top-distances: $(TOP)/place.def
 	$(PYTHON) scripts/top_port_distances.py $< $(SLICE_LEF)
 
+# Horizontal tracks and demand at vertical cuts of the strip, from a global route of the placed top
+# (or of CUTS_STAGE=stitch, whose scan chains are stitched). The target is phony, so that a cut
+# over the limit fails it and the tables stay for reading.
+.PHONY: top-cuts
+CUTS_STAGE ?= place
+
+$(TOP)/$(CUTS_STAGE).guides: $(TOP)/$(CUTS_STAGE).odb scripts/strip_guides.tcl $(TOP_FLOW)/setup.tcl
+	INPUT_DB=$< GUIDES=$@ SDC_FILE=$(TOP_SDC) SLOW_LIBS="$(TOP_LIBS)" DONT_USE="$(PNR_DONT_USE)" \
+	    $(call PNR_RUN,scripts/strip_guides.tcl,$(TOP)/$(CUTS_STAGE)_guides.log)
+
+top-cuts: $(TOP)/$(CUTS_STAGE).def $(TOP)/$(CUTS_STAGE).guides scripts/strip_cuts.py
+	$(PYTHON) scripts/strip_cuts.py $(TOP)/$(CUTS_STAGE).def $(TOP)/$(CUTS_STAGE).guides --lef $(TOP_LEFS) \
+	    --text $(TOP)/strip_cuts.txt --rst $(TOP)/strip_cuts.rst
+
 # constraints of the placed top
 top-early: $(TOP)/place.def
 	$(SIGNOFF) run signoff/lutx_top.toml --early $< --out $(BUILD)/signoff_early_top
