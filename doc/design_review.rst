@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began. The review worked concrete cases through the plan and recomputed its budgets. A second review of the plan added the cases DR-13 to DR-15. Each row gives the failing case, its severity, the fix now in the specification or the plan, and the test or run that covers it. Test names are bench runs (``+test=NAME``) as listed in the Verification plan, and run names are records in ``runs/``.
+The plan was reviewed against the requirements before design work began. The review worked concrete cases through the plan and recomputed its budgets. A second review of the plan added the cases DR-13 to DR-15. The revision after release 1.0 added DR-16 to DR-20, and a review of the revised plan and its RTL, which worked the cuts, the long hop and the gated clocks on the placed netlist, added DR-21 to DR-25. Each row gives the failing case, its severity, the fix now in the specification or the plan, and the test or run that covers it. Test names are bench runs (``+test=NAME``) as listed in the Verification plan, and run names are records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,53 @@ The plan was reviewed against the requirements before design work began. The rev
      - A ready threshold of 64 with the ready computed from the current count let two operands in after the queue was full, and an issue limit of 0 blocked every lookup.
      - The ready registers are computed from the state after the coming edge, so no more operands are held than the threshold. Both ring values are clamped (1 to 64 and 1 to 16).
      - ``opq`` with threshold 64 behind a full queue and a stalled register file, and 0 written; ``grants`` writes 0 and 100 to the issue limit; ``ring`` writes out-of-range values and reads back the clamped ones.
+   * - DR-16
+     - high
+     - The cut count left out the queue's read data. The routed top of release 1.0 crossed x = 277.6 um with 2,013 nets against about 2,781 tracks (1,893 without M2), because each bank sent 64 read bits to T1 at the centre beside the 64 bypass bits, and five netlists stalled in detailed routing beside register file 7.
+     - The bypass and head choice, the tail and the 64 bits of T1 of each bank sit beside its register file, and the crossbar is split into two halves over the slices they feed, so that the centre cut carries about 1,000 operand wires. The T1 to T2 hop is kept off M2.
+     - The cut table of the placed top against the tracks left at each cut (``runs/top-restructure-1.rst``), the trial global route with no overflow, and detailed routes with no marker for two stitchings.
+   * - DR-17
+     - high
+     - One slice Liberty per corner serves both modes, and the scan flop's setup arc at its scan input is not conditioned by ``scan_en``, so case analysis alone leaves the scan hop from slice 3's ``scan_out`` to the top's first flop timed at the full clock in ``func``.
+     - Setup-only false paths in the top's ``func`` mode through ``u_slice_*/scan_out[*]`` and to ``u_slice_*/scan_in[*]``, with hold checked in both modes and setup in ``shift``, and a proof that the scan inputs reach nothing with ``scan_en`` low.
+     - Sign-off's ``equiv``, ``rtl`` and ``exceptions`` at the top with the slices' scan inputs as the RTL wires them, the equivalence of the routed top with ``scan_en`` tied low, and the shift simulation through every chain.
+   * - DR-18
+     - medium
+     - Synthesis read the whole SDC of the top, so moving the ring-reset bound, which only flat timing can match, changed the synthesized netlist, and every such netlist failed to route.
+     - At the top, synthesis reads the clocks, case analysis, derates and the crossing and reset bounds, and leaves out only the lines that need the layout or the flat netlist. The slice's constraints stay.
+     - Two syntheses that differ only in a layout-only line give identical netlists, and sign-off's ``exceptions`` check matches every exception in each mode.
+   * - DR-19
+     - medium
+     - The counted macro power is the Liberty clock-pin energy plus the locked figure, so it depends on the workload: 6.74 mW for a free-running overflow-queue SRAM, and near 1.5 mW for a gated register file only because the workload never queues.
+     - The plan and the limits call it an upper bound on the specification's figure. A drop that passes on it passes at the specification's figures, so no own drop check is kept beside sign-off's. The overflow-queue clocks are gated at the next change of the slice.
+     - Sign-off's ``power`` and ``ir`` at both levels, with the power by macro before and after the gating in ``runs/top-restructure-1.rst``.
+   * - DR-20
+     - low
+     - A register file's clock gate can't stand beside its clock pins, because the tap-cell halos leave no rows there. The nearest site is about 27.6 um away, and an ``ICGx1`` over that wire gives about 225 ps of slew against the pin's 60 ps.
+     - Each file's two gates stand in the first row below it and are placed as four times the wrapper's drive. The 32 gated clock nets run in the files' pin channels.
+     - Sign-off's ``electrical`` check at the top and the latency of each file's clock pins in the top's stage reports.
+   * - DR-21
+     - high
+     - The file clock gates were hung on the tree at 0.4 of the registers' mean latency, about 175 ps at SS, so the read enable had to reach bank 0's gate by about 838 ps. On the placed netlist it arrived at 912.5 ps (-74 ps), and a gate that misses its enable skips a read and leaves a stale head that T1 issues as a wrong operand.
+     - The gates' enables are timed after the clock tree with the tree's real latencies and repaired with the rest, and the gates are hung later on the tree, because the read data now has a short local path to T1 with about 590 ps to spare.
+     - Sign-off's ``slack`` at SS and FF on the gate enables and the files' control pins, and the bench's reads after idle gaps.
+   * - DR-22
+     - medium
+     - The plan's cut table gave about 1,000 wires at the slice boundaries and omitted the busiest cuts. The placed netlist crossed 1,808 nets at x = 274 um (bank 8's pin channel), 1,778 over bank 8 and 1,685 at bank 7, because the eastern table-write register was placed in the centre gap, and the track counts ignored the M6 straps (518 and 406 M6 tracks are left, not 624 and 437).
+     - The cut table is taken from the placed netlist and its trial global route, per layer, with the grid's straps taken off and the bank channel cuts included, and each half's table-write register is kept out of the centre gap.
+     - The cut table of each placed top in its run record, against 70% of the tracks left on each layer.
+   * - DR-23
+     - low
+     - The plan gave about 280 ps for the T1 to T2 hop at SS, but the worst placed path took 542 ps from the T1 flop's output to the T2 flop's input, with 68 ps in the crossbar's gate.
+     - The plan quotes the placed figure and its slack.
+     - The T1 to T2 path report at placement (+53.6 ps with ideal clocks) and sign-off's setup at SS.
+   * - DR-24
+     - low
+     - The eastern half's table-write copy needs all of operand bits 511 to 0, but slices 2 and 3 use only 480 of them for their index fields, so 32 wires cross the centre for the copy alone.
+     - The plan counts them. The copy is kept, because a table-write bus from the western half would cross the same cut with 512 wires.
+     - The cut table of the placed top.
+   * - DR-25
+     - low
+     - The plan referred to a run record of the restructured top's placement that did not exist.
+     - The record is written with the cut table and the placed timing of the long hop.
+     - ``runs/top-restructure-1.rst``.
