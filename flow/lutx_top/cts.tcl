@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 # The tree builder would give the queue macros a tree of their own, so the gates of their clocks
-# are taken off and hung on the register tree once it stands. The slices stay on the tree as
-# sinks whose own insertion delay, from their views, the top's registers are balanced against.
+# are taken off and hung on the register tree once it stands, late enough that the enables from
+# the shared queue control reach them. The read data has a short path to T1 beside its file.
+# The slices stay on the tree as sinks whose own insertion delay, from their views, the top's
+# registers are balanced against.
 set bank_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {u_ram\.u_(write|read)_gate\.} [$inst getName]]} continue
@@ -21,7 +23,7 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 
-attach_clock_pins $bank_clocks clk 0.4 BUFx12f_ASAP7_75t_L 60
+attach_clock_pins $bank_clocks clk 0.7 BUFx12f_ASAP7_75t_L 60
 report_cts -out_file [file join $::env(STAGE_DIR) cts_tree.txt]
 estimate_parasitics -placement
 report_top cts_tree
