@@ -227,26 +227,14 @@ foreach half {0 1} {
     set inner [lrange $bank_spans [expr {8 * $half}] [expr {8 * $half + 7}]]
     set inner_low [lindex $inner 0 0]
     set inner_high [lindex $inner end 1]
-    # The table-write register feeds both slices of its half and stays over their boundary, out
-    # of the centre gap, where its bits would cross the bank channels.
-    set boundary [expr {([lindex $slice_spans [expr {2 * $half}] 1] + [lindex $slice_spans [expr {2 * $half + 1}] 0]) / 2}]
-    set write_low [expr {$boundary - [ord::microns_to_dbu 30.0]}]
-    set write_high [expr {$boundary + [ord::microns_to_dbu 30.0]}]
-    set write_group [guide $block table_write_$half $write_low $band_top $write_high $split_y]
-    set writes [instances_matching $block "^g_half\\\\?\\\[$half\\\\?\\\]\\.u_unpack\\.u_write\\."]
-    foreach register $writes {
-        $write_group addInst $register
-    }
-
     set region [odb::dbRegion_create $block half_$half]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $low $band_top $write_low $split_y
-    odb::dbBox_create $region $write_high $band_top $high $split_y
+    odb::dbBox_create $region $low $band_top $high $split_y
     odb::dbBox_create $region $low $split_y $inner_low $core_top
     odb::dbBox_create $region $inner_high $split_y $high $core_top
     set group [odb::dbGroup_create $region half_$half]
 
-    set registers [instances_matching $block "^g_half\\\\?\\\[$half\\\\?\\\]\\.u_unpack\\.u_(?!write\\.)"]
+    set registers [instances_matching $block "^g_half\\\\?\\\[$half\\\\?\\\]\\."]
     set members {}
     foreach member [concat $registers [input_cone $block $registers]] {
         dict set members [$member getName] $member
@@ -266,7 +254,7 @@ foreach half {0 1} {
     dict for {name member} $members {
         $group addInst $member
     }
-    puts "crossbar half $half: [dict size $members] instances, table-write register: [llength $writes]"
+    puts "crossbar half $half: [dict size $members] instances"
 }
 
 global_placement -timing_driven -routability_driven -density 0.6 -keep_resize_below_overflow 0
