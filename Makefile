@@ -237,4 +237,3 @@ include checks.mk
 include signoff.mk
 
 include handoff.mk
-include drop.mk

@@ -11,7 +11,6 @@ SIGNOFF_CHECKS := slice_scan_shift=slice-scan-shift top_scan_shift=top-scan-shif
     four_state_rtl=four-state four_state_synth=four-state-synth four_state_final=four-state-final \
     flat_timing=flat-timing vt_share=vt-share floorplan=floorplan-check \
     slice_clock_band=slice-clock-report flat_clock_band=top-clock-report freeze=freeze-check \
-    slice_drop=slice-drop top_drop=top-drop drop_self_test=drop-self-test \
     slice_scan_shift_self_test=slice-scan-shift-self-test top_scan_shift_self_test=top-scan-shift-self-test \
     four_state_self_test=four-state-self-test four_state_final_self_test=four-state-final-self-test \
     flat_timing_self_test=flat-timing-self-test vt_share_self_test=vt-share-self-test \

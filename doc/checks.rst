@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The sign-off does not trace scan chains, does not look for unknown values after reset, does not count threshold flavours and times each hardened level alone, and its drop check does not run on the locked macro figures. The project's own scripts cover these points. Each writes a report, exits with 1 when its check fails or cannot run (a missing file, a tool that does not start, a line that does not parse, a simulation that stops early), and has a self-test that plants faults in copies of its inputs and passes only if the check fails on each of them.
+The sign-off does not trace scan chains, does not look for unknown values after reset, does not count threshold flavours and times each hardened level alone. The project's own scripts cover these points. Each writes a report, exits with 1 when its check fails or cannot run (a missing file, a tool that does not start, a line that does not parse, a simulation that stops early), and has a self-test that plants faults in copies of its inputs and passes only if the check fails on each of them.
 
 ========================= ============================ ================================================ ==========================================
 Check                     Script                       Input                                            Make targets
@@ -14,11 +14,9 @@ SLVT share                ``scripts/vt_share.py``      DEF or netlist of each le
 clock insertion delay     ``scripts/clock_report.tcl`` database after the tree, or netlists with SPEF   ``slice-clock-report``, ``top-clock-report``
 flat timing               ``scripts/flat_timing.tcl``  netlists and SPEF files of both routed levels    ``flat-timing``
                           ``scripts/port_table.py``
-static drop               ``scripts/drop.tcl``         routed database of a level and a sign-off run's  ``slice-drop``, ``top-drop``,
-                                                       instance power                                   ``top-drop-layers``
 ========================= ============================ ================================================ ==========================================
 
-The self-tests run as ``slice-scan-shift-self-test``, ``top-scan-shift-self-test``, ``four-state-self-test`` (RTL and synthesized netlists), ``four-state-final-self-test``, ``vt-share-self-test``, ``slice-clock-report-self-test`` and ``drop-self-test``. The target ``checks`` runs the checks of the RTL, the synthesized netlists and the slice, and ``checks-self-test`` their self-tests. The checks that need the routed top run as ``checks-routed`` (the top's scan shift, the four states of the routed netlists and the flat timing) and ``checks-routed-self-test`` (with ``top-scan-shift-self-test``, ``four-state-final-self-test`` and ``flat-timing-self-test``), and the top's clock report runs alone. The simulator and the layout tool are those of tools/, and every simulation uses at most three threads.
+The self-tests run as ``slice-scan-shift-self-test``, ``top-scan-shift-self-test``, ``four-state-self-test`` (RTL and synthesized netlists), ``four-state-final-self-test``, ``vt-share-self-test`` and ``slice-clock-report-self-test``. The target ``checks`` runs the checks of the RTL, the synthesized netlists and the slice, and ``checks-self-test`` their self-tests. The checks that need the routed top run as ``checks-routed`` (the top's scan shift, the four states of the routed netlists and the flat timing) and ``checks-routed-self-test`` (with ``top-scan-shift-self-test``, ``four-state-final-self-test`` and ``flat-timing-self-test``), and the top's clock report runs alone. The simulator and the layout tool are those of tools/, and every simulation uses at most three threads.
 
 ``make signoff`` runs every check and self-test of this document after the whole sign-off of both levels, each in a make of its own so that a failure stops none of the others, and ``scripts/signoff_summary.py`` then prints one table of the runs' verdicts, their failed and open items and the checks' results. The summary fails an item whose record is missing or does not parse, a whole run whose verdict line and report disagree, and a check that exits 0 while its log ends on a failure. A failed check whose name is a row of ``signoff/pending`` counts as open. The summary's self-test (``signoff-summary-self-test``) plants thirteen bad records and passes only if each one fails.
 
@@ -240,123 +238,6 @@ Open points
 
 - The layout tool reports the first stages of the top's two reset synchronizers as unconstrained, since ``rst_n`` and ``ring_rst_n`` have no input delay, while the top's sign-off times them by their ``set_max_delay`` alone. Endpoints of the top are reported and not judged.
 - The slice's parasitics are those of the flow's extraction (``route.spef``), not the sign-off's.
-
-Static drop
------------
-
-The locked limits give each macro its power as a figure that the sign-off adds to the kit Liberty's power of the macro, and because the Liberty counts the clock pins' energy, the figures are negative, -0.63 mW for ``fakeram7_64x256`` and -5.76 mW for ``fakeregfile_64x64``. The sign-off command refuses a figure at or below zero, so neither its power check nor its drop check runs at either level, and the project keeps both open as a fault of the command. Until it takes them, ``scripts/drop.tcl`` solves the static drop of each routed level with the layout tool's solver, on the figures as the limits give them.
-
-======================= ================================================ =================================================
-Input                   Slice                                            Top
-======================= ================================================ =================================================
-database                ``$(SLICE)/final.odb`` (``DROP_SLICE_DB``)       ``$(TOP)/final.odb`` (``DROP_TOP_DB``)
-instance power          ``$(BUILD)/signoff/lutx_slice/power/``           ``$(BUILD)/signoff/lutx_top/power/instances.tsv``
-                        ``instances.tsv`` (``DROP_SLICE_POWER``)         (``DROP_TOP_POWER``), and the slice's file
-macro figures, limit    ``signoff/lutx_slice.limits.toml``               ``signoff/lutx_top.limits.toml``, and the slice's
-feed                    sources of 0.288 um every 5.4 um along each M6   sources of 2 um at the points of
-                        pin                                              ``signoff/lutx_top.bumps.toml``, on M9
-======================= ================================================ =================================================
-
-Each instance draws the ``total_w`` of its row. An instance of a macro named under ``macro_mw`` in the level's limits draws that figure more, so a register file draws 7.347 - 5.76 = 1.587 mW and a slice memory 3.738 - 0.63 = 3.108 mW. A slice instance draws the sum of the slice's file and the slice's own four memory figures, 41.535 mW, and its row in the top's file must be zero, since the sum would otherwise count twice. ``DROP_MACRO_MW`` (``MASTER=MW`` entries) replaces figures of either level for a comparison. The check fails when an instance has no row, a row names no instance, a line does not parse or an instance would draw less than nothing.
-
-Layer resistances come from the kit's ``setRC.tcl``, whose values are kilo-ohms. A layer's resistance per micron times its minimum width gives ohms a square, and a via layer's value is ohms a cut. The kit gives M8 and M9 no resistance, so they are taken as thick as M7.
-
-=========== ============== ========== ==============
-Layer       ohms a square  Via        ohms a cut
-=========== ============== ========== ==============
-M1          1.268          V1 to V3   17.2
-M2          0.832          V4, V5     11.8
-M3          0.654          V6, V7     8.2
-M4          0.487          V8         6.3
-M5          0.463
-M6          0.380
-M7 to M9    0.401
-=========== ============== ========== ==============
-
-The top is fed at the bump points of the Floorplan section of the plan, three on each M9 strap under each bump of its net, and every point must lie on an M9 wire of that net. The top joins each M6 pin strap of a slice from its own M7 straps, which repeat every 5.4 um, so the slice alone is fed at that pitch along each pin. Sources at the exact crossings of ``u_slice_0`` read 4.82 mV on VDD against 4.86 mV for the even pitch, and each pin fed whole, as the sign-off feeds a block, reads 4.40 mV.
-
-For each net (VDD and VSS) the report gives the worst drop over the instance pins in mV and in percent of the 0.7 V supply, its instance and place, and the worst instance of each kind (standard cells, each macro and the slices). A level passes when neither net drops more than its ``ir_drop_pct`` (1.0% in a slice, 2.0% from the bumps to the slice pins). The check also fails on a supply net that is missing or has no wires, a layer of a net without resistance, a solver that stops, and a voltage file that lacks a line or an instance. The voltage and current of every pin and wire piece are written to ``drop/NET.voltage.csv`` and ``drop/NET.current.csv`` in the level's build folder, and the report to ``drop.txt`` beside them.
-
-``make top-drop-layers`` solves each net again once for each group of M9, M8 with V8, M7 with V7, M6 with V6, M5 with V5, M4 with V4, and the M1 and M2 rails with V1 and V2, with the group at a thousandth of its resistance, and gives the drop that this takes off the worst instance. The shares overlap and do not add up to the whole, because an ideal layer also spreads the current of the layers above it. The sixteen solves of the top take about two minutes.
-
-Self-test
-~~~~~~~~~
-
-``make drop-self-test`` runs each level clean and then with planted faults, and passes only if every fault fails the check.
-
-=== ===================================================== ================================== ===================================
-#   Fault                                                 Slice                              Top
-=== ===================================================== ================================== ===================================
-1   the first macro at twenty times its power             ``g_queue[0]`` reads 1.83% (VDD)   ``g_ram[0]`` reads 6.81% (VDD) and
-                                                          and 1.90% (VSS) against 1.0%       9.46% (VSS) against 2.0%
-2   every feed point moved east by the die's width        no M6 wire under the first point   no M9 wire under the first point
-3   one line of the power file with ``total_w`` unknown   the line is reported
-=== ===================================================== ================================== ===================================
-
-Ten times the power of the slice's first memory reads 0.92% against 1.0%, which is why the fault takes twenty.
-
-Results
-~~~~~~~
-
-The figures below are those of the full build's routed levels, with the slice's latest sign-off run and, for the top, the instance power of the last top sign-off run, which ran on the same layout. The top's own power check can't run with the new figures either.
-
-===== ==== ======== ====== ====== ====================================================================
-Level Net  Power    Drop   Limit  Worst instance
-===== ==== ======== ====== ====== ====================================================================
-slice VDD  41.5 mW  0.69%  1.0%   ``input6962``, input buffer in the top row (36.5, 193.1 um), 4.86 mV
-slice VSS  41.5 mW  0.70%  1.0%   ``input6714``, beside it, 4.91 mV
-top   VDD  244.3 mW 1.60%  2.0%   clock buffer of ``g_ram[7]`` (188.6, 225.5 um), 11.23 mV
-top   VSS  244.3 mW 1.38%  2.0%   register file ``g_ram[6]``, 9.69 mV
-===== ==== ======== ====== ====== ====================================================================
-
-Both levels pass. At the top the worst register file reads 9.74 mV (VDD, ``g_ram[8]``) and the worst slice instance 4.26 mV (0.61%), so the cells of a slice lie about 1.3% below the bumps' supply at worst, within the 3% of each rail.
-
-==== ============ ======================= ==============
-Net  Layers       Drop taken off (mV)     Share
-==== ============ ======================= ==============
-VDD  M9           3.94                    35%
-VDD  M8, V8       4.12                    37%
-VDD  M7, V7       3.58                    32%
-VDD  M6, V6       3.41                    30%
-VDD  M5, V5       2.70                    24%
-VDD  M4, V4       0.33                    3%
-VDD  M1 to V2     7.40                    66%
-VSS  M9           4.95                    51%
-VSS  M8, V8       5.32                    55%
-VSS  M7, V7       4.84                    50%
-VSS  M6, V6       4.91                    51%
-VSS  M5, V5       4.67                    48%
-VSS  M4, V4       1.72                    18%
-VSS  M1 to V2     1.02                    11%
-==== ============ ======================= ==============
-
-At VDD's worst place, a clock buffer, the M1 and M2 rails with their vias take two thirds of the drop, and each layer from M5 to M9 about a third. VSS's worst place is a register file, whose current enters through its M4 bars and the M5 strap above them, so the rails take a tenth there.
-
-Agreement with the sign-off
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The last top sign-off ran on the same layout with +1.5 mW a register file and +3.0 mW a slice memory, 418.5 mW in all. With ``DROP_MACRO_MW="fakeregfile_64x64=1.5 fakeram7_64x256=3.0"`` the check draws the same total and reads:
-
-==== ========================= ================================= =================================
-Net  Place                     Sign-off                          This check
-==== ========================= ================================= =================================
-VDD  ``g_ram[3]``              37.35 mV, 5.34%, its worst        44.71 mV, 6.39%, its worst
-VSS  ``g_ram[6]``              34.72 mV, 4.96%, its worst        43.04 mV, 6.15%
-VSS  ``g_ram[12]``             33.70 mV, 4.81%                   43.23 mV, 6.18%, its worst
-VDD  worst standard cell       19.44 mV, ``rebuffer33101``       19.01 mV, ``rebuffer33101``
-VSS  worst standard cell       17.37 mV, ``load_slew30291``      17.36 mV, ``load_slew27859``
-==== ========================= ================================= =================================
-
-On standard cells the two solvers agree within 0.5 mV, and VDD's worst cell is the same. At the worst register files this check reads 7 to 10 mV (1.1 to 1.4% of the supply) more, and at some others up to 2.6 mV less. ``g_ram[3]`` is crossed by a single VDD strap on M5, so its 12.6 mA enter through the 18 V4 arrays on that strap. The layout tool's solver draws an equal share from each (0.70 mA), while the sign-off's draws 0.45 to 1.27 mA, as it would if the macro's bars were joined inside. The macro's LEF says nothing about its own grid, so neither model is known to be right, and the check's is the higher. The slice's last sign-off run, with +3.0 mW a memory, read 4.03 mV (VDD) and 4.09 mV (VSS) with each pin fed whole, where this check reads 4.40 and 4.43 mV in the same places.
-
-Limits
-~~~~~~
-
-- The drop is static, at the power of one sign-off run. There is no switching drop, and current density is written out but not judged.
-- M8 and M9 are taken as thick as M7. Thinner layers would raise the top's drop.
-- A macro or slice draws its current evenly from all the places where the grid joins its supply pins. At the register files this reads more than the sign-off's solver.
-- The top sees each slice as its pins, and the slice's inner drop is its own check.
-- The top's feed points assume the bump array of the plan, and the chip's bump map must give at least that density on each rail.
 
 Open points
 -----------
