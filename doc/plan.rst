@@ -29,8 +29,8 @@ Pipeline
 Stage Level  Register                                               Work in the cycle that ends at it
 ===== ====== ====================================================== ===========================================
 T0    top    operand port register, operation port register         port capture
-T1    top    issue register, operand in sixteen 64-bit parts    pairing, decode, queue bypass, credit check
-T2    top    four 256-bit index, two 512-bit table-write registers unpacking crossbar
+T1    top    issue register, operand in sixteen 64-bit parts        pairing, decode, queue bypass, credit check
+T2    top    four 256-bit index, two 512-bit table-write registers  unpacking crossbar
 S1    slice  slice input register                                   wire from the top's centre to each slice
 S2    slice  lane result register, table copies                     entry select in every lane, table write
 S3    slice  slice output register                                  overflow-queue bypass or queue read
@@ -98,18 +98,22 @@ An exact 2 to 1 would cost area and gain nothing. At the same height it needs a 
 
 The sixteen operand-queue macros stand in one row along the top of the strip, the western eight mirrored so that every pin side faces the centre, with a pin channel on each side. Each bank's 64 operand bits enter on M7 directly above the bank, so an operand bit drops to its port register and its bank, and only one wire per bit travels to the centre. Each bank's part of T0, its tail, head and bypass choice and its part of T1 are placed in the rows below its register file, so that an operand bit meets its queue entry where both arrive and only the T1 bit travels. The crossbar and the T2 registers of each slice are placed over that slice, below the queue row, and each half's table-write register over the boundary between its two slices. T3 is held in a band along the tops of the slices, under each slice's own result pins on M5.
 
-Every horizontal wire of the top runs in the strip on M2, M4 and M6, because the slices leave only M7 above them and M8 carries supply. At each vertical cut of the strip, the wires that cross on each of these layers must stay at or below 70% of the tracks that the grid, the macros and the cells' pin access leave. Below the queue row a cut has about 888 M2, 832 M4 and 624 M6 tracks in the 40 um between the row and the T3 band's cells, and 437 M6 tracks over the row. The wires that cross follow from the buses:
+Every horizontal wire of the top runs in the strip on M2, M4 and M6, because the slices leave only M7 above them and M8 carries supply. At each vertical cut of the strip, the wires that cross on each of these layers must stay at or below 70% of the tracks that the grid, the macros and the cells' pin access leave. The strip holds 1,820 M2, 1,462 M4 and 1,096 M6 tracks between the slices and the die's north edge. The banks take 728 M2 and 584 M4 tracks at a cut through the queue row, the grid's rails and straps take 133 to 249 M2 and 156 M6 tracks, and the cells' own shapes and pin access take about 400 more M2 tracks. A cut through a bank therefore leaves about 540 M2, 878 M4 and 940 M6 tracks, and a cut between banks about 1,100, 1,462 and 940.
+
+The wires that cross follow from the crossbar's index formula, which fixes the T1 bits that each slice's crossbar reads:
 
 ============================== ===================================================================
-Cut                            Wires that cross, from the netlist's buses
+Cut                            Wires that cross
 ============================== ===================================================================
-centre (x = 238.7 um)          512 T1 bits of the western banks for the eastern crossbar half and its table-write register, 480 T1 bits of the eastern banks for the western half, 14 of the decoded operation, the bank controls and the scan and ring hops, about 1,090
-slice 0 to slice 1             480 T1 bits for the crossbar of slice 0, 512 table-write bits from the western register, about 1,000
-slice 2 to slice 3             480 T1 bits for the crossbar of slice 3, 512 table-write bits, about 1,000
-inside a bank's own columns    its own 64 T0 and 64 T1 bits run vertically, two gated clock nets run 28 um to the file's pins
+centre (x = 238.7 um)          512 T1 bits of the western banks for the eastern half (480 for its index fields, all 512 for its table-write register), 480 T1 bits of the eastern banks for the western half, the decoded operation, the bank controls and the scan and ring hops, about 1,090
+slice 0 to slice 1             480 T1 bits of the eastern banks for slice 0's crossbar, 128 of banks 0 and 1 for slice 1 and the eastern table-write register, 512 table-write bits, about 1,120
+slice 2 to slice 3             480 T1 bits of the western banks for slice 3's crossbar, 112 of banks 14 and 15, 512 table-write bits, about 1,100
+a bank's pin edge              the T1 bits on their way to the far half, and the bank's own short wires to its pins (64 write data, 64 read data, its controls)
 ============================== ===================================================================
 
-The T1 to T2 hop is up to about 340 um, from a bank at one end of the row to the crossbar of the slice at the other, followed by the crossbar's selection in the same cycle. At SS it takes about 280 ps on M4 and M6 with repeaters, so these nets are kept off M2, where the resistance would cost about another 100 ps. The T2 to S1 hop is then short. The latency stays six cycles and the throughput 4,096 bits per cycle. The demand and supply at every cut and layer, measured from the placed netlist and its trial global route, are given in the run records of the top's placement.
+The eastern half's table-write register reads 32 bits of bank 0 that no index field of slices 2 and 3 needs. They are kept, because a table-write bus from the western half would cross the centre with 512 wires. Measured on the placed top (``runs/top-restructure-1.rst``), the centre and the slice boundaries stay under 70% on every layer, but the bank pin edges do not: at bank 8's west edge 1,793 nets cross, 95% of the M2, 69% of the M4 and 71% of the M6 tracks that are left, 75% of all three. There the banks block M2 and M4, and the T1 bits bound for the far half and the bank's own wires meet. The routes show the margin that the rule is meant to give: the trial router foretells 4,604 first-pass markers, 18% of the released top's 25,519, and the detailed route closes with no marker in about seven minutes.
+
+The T1 to T2 hop is up to about 340 um, from a bank at one end of the row to the crossbar of the slice at the other, followed by the crossbar's selection in the same cycle. On the placed top its worst path takes 542 ps from the T1 flop's output to the T2 flop's input, 68 ps of it in the crossbar's gate, with 53.6 ps of slack at SS with ideal clocks. The T2 to S1 hop is then short. The latency stays six cycles and the throughput 4,096 bits per cycle.
 
 Router wires run on M2 to M6 in the slices and on M2 to M7 at the top, and M1 holds only the cells' own shapes. A router wire on M1 beside a cell's V0 cut breaks the kit's rule that a V0 and the M1 around it are equally wide. The power grid has M1 and M2 rails and M5 and M6 straps in the slices, whose supply pins are the M6 straps, and M7 over the whole die with M8 and M9 at the top. The M9 straps are the top's supply pins. The static drop limit of 3% per rail is shared as 1.0% inside a slice and 2.0% from the bumps to the slice pins.
 
@@ -118,7 +122,7 @@ The chip's bump map is not known to the block, so the drop analysis of the top a
 Clocking
 --------
 
-``clk`` enters at the centre of the north edge of the top and at the middle of each slice's pin row. Each operand-queue register file has its write clock gated by its write enable and its read clock by its read enable, through the clock-gate wrapper with the test pin on ``scan_en``. A file's read data holds while its read clock is stopped, so the head of the queue stays valid between reads. The queue is empty whenever a register-file write port is free, and with free clocks its sixteen files took 141.5 of the top's 418.5 mW, 116.2 mW of it clock-pin energy (sign-off power at the top, release 1.0). The tap-cell halos leave no rows beside a file's clock pins, so each pair of gates stands in the first row below its file, about 28 um from the pins, and a gate of four times the wrapper's drive strength is put in its place during placement, because the wrapper's gate over that wire gives about 225 ps of slew against the pin's limit of 60 ps. The 32 gated clock nets run in the files' pin channels. The overflow-queue SRAMs in the slices keep free clocks in this release, because the slice is signed off with them. Inside the slice, the overflow-queue macros' clock pins hang on the register tree, and ``ring_clk`` has a tree of its own. The slice's insertion delay is about 260 ps at SS, with a spread of 25 ps over 7,036 registers.
+``clk`` enters at the centre of the north edge of the top and at the middle of each slice's pin row. Each operand-queue register file has its write clock gated by its write enable and its read clock by its read enable, through the clock-gate wrapper with the test pin on ``scan_en``. A file's read data holds while its read clock is stopped, so the head of the queue stays valid between reads. The queue is empty whenever a register-file write port is free. With free clocks the sixteen files drew 117.5 mW of clock-pin energy in the top's sign-off power, and the drop reached 5.28% on VDD at a file. Gated, they draw 2.1 mW, and the drop is 1.54% on VDD, worst at a slice's supply pins (``runs/top-restructure-1.rst``). The tap-cell halos leave no rows beside a file's clock pins, so each pair of gates stands in the first row below its file, about 28 um from the pins, and a gate of four times the wrapper's drive strength is put in its place during placement, because the wrapper's gate over that wire gives about 225 ps of slew against the pin's limit of 60 ps. The 32 gated clock nets run in the files' pin channels. The overflow-queue SRAMs in the slices keep free clocks in this release, because the slice is signed off with them. Inside the slice, the overflow-queue macros' clock pins hang on the register tree, and ``ring_clk`` has a tree of its own. The slice's insertion delay is about 260 ps at SS, with a spread of 25 ps over 7,036 registers.
 
 RTL freeze
 ----------
