@@ -32,7 +32,13 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # port budgets from the top floorplan, derived in Budgets of lutx_slice
 [[timing.port]]
 name = ["ix_*", "tw_*", "rs_grant"]
+modes = ["func"]
 input_ns = [0.04, 0.35]
+
+[[timing.port]]
+name = ["ix_*", "tw_*", "rs_grant"]
+modes = ["shift"]
+input_ns = [0.04, 4.0]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -40,7 +46,13 @@ input_ns = [0.04, 0.45]
 
 [[timing.port]]
 name = ["rs_valid", "rs_data*"]
+modes = ["func"]
 output_ns = [-0.012, 0.2]
+
+[[timing.port]]
+name = ["rs_valid", "rs_data*"]
+modes = ["shift"]
+output_ns = [-0.012, 4.0]
 
 [[timing.port]]
 name = ["ring_in*", "ring_rst_n", "scan_in[16]"]
