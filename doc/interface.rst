@@ -116,7 +116,7 @@ Flow control
 
 The block holds up to four operations (the operation port register and an operation FIFO). ``sq_op_ready`` is high in the cycle after edge n if fewer than four operations are held after edge n.
 
-The block holds up to 64 operands in the operand queue and one in the operand port register. The operands held are those accepted and not yet paired. ``rf_opd_ready`` is high in the cycle after edge n if fewer than ``opq_threshold`` operands are held after edge n. No operand is taken while the number held is ``opq_threshold`` or more, so the number held never exceeds the largest threshold in force since it was last below that threshold. ``opq_threshold`` lies between 1 and 64.
+The block holds up to 64 operands in the operand queue and one in the operand port register. The operands held are those accepted and not yet paired. The queue keeps them in sixteen register files, whose write and read clocks are gated by their own enables. A file's read data hold while its read clock is stopped, so an operand read ahead of its pairing can wait any number of cycles for its operation. ``rf_opd_ready`` is high in the cycle after edge n if fewer than ``opq_threshold`` operands are held after edge n. No operand is taken while the number held is ``opq_threshold`` or more, so the number held never exceeds the largest threshold in force since it was last below that threshold. ``opq_threshold`` lies between 1 and 64.
 
 A lookup is issued only when the result overflow queue is empty and fewer than ``ovq_issue_limit`` lookups have been issued and not yet delivered. ``ovq_issue_limit`` lies between 1 and 16. A value of 6 or more lets back-to-back lookups run at one per cycle. TBLWR and illegal operations need no credit, but keep their place in the order, so an operation waits behind a lookup that cannot issue.
 

@@ -159,14 +159,16 @@ Plusargs                   Covers                                               
                            100 (stores 16) with lookups in order
 ``+test=grants +seed=2``   the same with other random grants, bubbles and        DR-1, DR-12,    5,517
                            operations                                            DR-15
-``+test=opq``              64 operands held with no operation, then late         DR-6, DR-14,    7,002
-                           operations with the register file stalled,            DR-15
+``+test=opq``              64 operands held with no operation, then late         DR-6, DR-14,    9,367
+                           operations with the register file stalled,            DR-15, DR-21
                            ``opq_threshold`` raised from 40 to 64 behind a full
                            queue with the register file stalled, thresholds 5
                            and 0 (stores 1) in traffic, clamps, a threshold
                            lowered below the number held, 24 back-to-back reads
                            of opq_full_cycles while it counts in every cycle,
-                           and four operations held with no operand
+                           four operations held with no operand, twelve read
+                           gaps with operands queued, and an operation and an
+                           operand at every edge with 1, 2, 3 and 62 queued
 ``+test=ring``             the ring case file (every register at every node,     DR-6, DR-15     9,435
                            missing addresses, read-only writes, clamps, hops 5
                            to 7, packets already taken, framing errors, stray
@@ -176,15 +178,17 @@ Plusargs                   Covers                                               
 ``+test=lanes``            the lanes case file with four fixed lane masks, and   DR-10           4,854
                            lookups alternating between the tables while masks
                            change, with exact disabled_hits
-``+test=reset``            ``rst_n`` alone in traffic with table writes, after   DR-4, DR-5,     9,232
+``+test=reset``            ``rst_n`` alone in traffic with table writes, after   DR-4, DR-5,     10,043
                            odd and even numbers of mask writes, with a mask      DR-11, DR-13
                            write and a status read inside the reset, then a
                            four-vector lookup at edge n1+3 and operands up to
                            the threshold written before, a reset of five
                            ``clk`` cycles after lanes were disabled and both
                            thresholds set to their smallest values, read-back,
-                           and both resets together
-``+test=ring_reset``       ``ring_rst_n`` alone in traffic after odd and after   DR-4, DR-5      14,746
+                           both resets together, and a long and a short reset
+                           with 24 operands queued, followed by an operand at
+                           edge n1+3 and operations from edge n1+5
+``+test=ring_reset``       ``ring_rst_n`` alone in traffic after odd and after   DR-4, DR-5      15,948
                            even numbers of writes, with a write cut by the
                            reset before ``u_slice_1`` and one cut inside it, a
                            whole write or read taken by ``u_slice_1`` just
@@ -197,7 +201,10 @@ Plusargs                   Covers                                               
                            of one ``clk`` cycle between ring edges, each in a
                            stream of lookups with lanes disabled, the pulse
                            after one write to ``u_slice_0`` and ``u_slice_3``
-                           and two to ``u_slice_1``
+                           and two to ``u_slice_1``, and before these a ring
+                           reset with 24 operands queued, operands taken
+                           during it and operations from the first ``clk``
+                           edge after ring edge m1
 ``+test=random +seed=3``   random operations of every kind, valid changes,       all             4,937
                            grants and ring traffic (masks, thresholds, limits
                            and reads)
@@ -221,6 +228,51 @@ The review cases added last are placed as follows.
   clamps whose outcome would differ if only the register's bits were clamped (0x0080, 0x0100 and
   0x8001 to ``opq_threshold``, and 0x0020, 100 and 0x0101 to ``ovq_issue_limit``).
 - DR-12 is reported by the grants runs, as below.
+
+Operand queue
+~~~~~~~~~~~~~
+
+The operand queue keeps its entries in sixteen register files whose write and read clocks are
+gated by their enables. A pop with two or more entries queued reads the next head from the files,
+and that word then waits in their read data until the next pop, for as long as no operation
+comes. The opq, reset and ring_reset runs hold the queue to this, and every lookup of these runs
+is checked as usual.
+
+- Read gaps. The opq run stops the read side twelve times, for 53 to 139 cycles, each after one
+  to four pops. In two of every three gaps the sequencer offers no operation, and in the third
+  the register file refuses every grant until no lookup can issue. Three to eight operands are
+  written during each gap, and 42 to 53 are queued at its end. The run fails unless every gap
+  ends with at least two operands queued.
+- One address read and written. The opq run takes an operation and an operand at every edge for
+  150 edges with 1, 2, 3 and 62 operands queued, more than two laps of the 64 entries at each
+  depth. With one queued, the word written at an edge is the one that the next read addresses,
+  and the tail register serves the head in its place. With 62 the write pointer runs two entries
+  behind the read pointer. That is the closest it can come under a threshold of 64, because the
+  operand in the port register counts as held, so a full queue drains to 62 before an operation
+  and an operand are taken at every edge. Each depth must hold for at least 128 edges.
+- Resets. The reset run resets the ``clk`` domain for 40 and for 5 cycles with 24 operands
+  queued and the head read from the files, then offers operands from edge n1+3, the first that
+  can take one, and operations from edge n1+5. The queue is then written from edge n1+4 and read
+  from edge n1+6. The ring_reset run resets the ring domain with 24 operands queued under a
+  threshold of 24. The threshold copy falls back to 64 in the reset, so 13 more operands are
+  written during it, and operations follow from the first ``clk`` edge after ring edge m1. Both
+  runs fail unless exactly 24 operands were queued before the reset and the first transfers fall
+  on these edges.
+
+The runs pass in both simulators on the queue with gated clocks. On copies of that RTL with a
+fault in the queue, this revision of the bench gave the following in the four-state simulator.
+
+=============================================== ======================= ======================
+Copy                                            Runs failed before      Runs failed now
+=============================================== ======================= ======================
+a file read with one entry queued and the tail  grants (both seeds),    the same and opq, at
+register not loaded, so the word written at an  ring_reset              the stream of depth 1
+edge is also read at it
+read data of a file lost at a write while its   all but workload,       the same
+read clock is stopped                           function and ring
+read clock gate enabled one cycle late, which   all but workload and    the same
+skips reads and leaves a stale head (DR-21)     ring
+=============================================== ======================= ======================
 
 The reset runs report how many transfers each reset entry dropped, how many of them were taken
 at edges n0+1 and n0+2, and each table write that may or may not have been done. The grants
@@ -355,27 +407,47 @@ about a second.
 Planted faults
 --------------
 
-Each check added for the refused grant, the copies under ``test_mode`` and the slice pins was
-seen to fail. ``+fault=NAME`` plants a fault in the bench's own record, and the run must then end
-with ``BENCH FAIL``. The lines below are the first errors on this revision, the same in both
-simulators.
+Each check added for the refused grant, the copies under ``test_mode``, the slice pins and the
+operand queue was seen to fail. ``+fault=NAME`` plants a fault in the bench's own record, and the
+run must then end with ``BENCH FAIL``. The lines below are the first errors on this revision, the
+same in both simulators.
 
-======================= ================================ ==========================================
-Plusarg                 Fault and run                    First error
-======================= ================================ ==========================================
-``+fault=refusal``      the refused grant is recorded    ``grant refused at edge 2837: no beat
-                        one edge late, grants runs       sampled at edge 2841, against the stated
-                                                         outcome`` (seed 1)
-``+fault=test_mode``    every lookup reads the copy one  ``test mode: beat at edge 10471, operand
-                        edge late, ring_reset run        taken at edge 10464, slice 0 does not show
-                                                         lane mask ffffffff, the copy after edge
-                                                         10468``
-``+fault=slice_pins``   the tenth beat is dropped from   ``rs_valid 1 sampled at edge 153, but no
-                        the pin checker's record, any    beat sampled at edge 154`` (workload, in
-                        run with the checker             every slice)
-======================= ================================ ==========================================
+========================== ================================ ============================================
+Plusarg                    Fault and run                    First error
+========================== ================================ ============================================
+``+fault=refusal``         the refused grant is recorded    ``grant refused at edge 2837: no beat
+                           one edge late, grants runs       sampled at edge 2841, against the stated
+                                                            outcome`` (seed 1)
+``+fault=test_mode``       every lookup reads the copy one  ``test mode: beat at edge 11673, operand
+                           edge late, ring_reset run        taken at edge 11666, slice 0 does not show
+                                                            lane mask ffffffff, the copy after edge
+                                                            11670``
+``+fault=slice_pins``      the tenth beat is dropped from   ``rs_valid 1 sampled at edge 153, but no
+                           the pin checker's record, any    beat sampled at edge 154`` (workload, in
+                           run with the checker             every slice)
+``+fault=opq_gap``         the operand paired first after   ``beat at edge 7002, tag 89, slice 0: lane 0
+                           the first read gap is recorded   is 63607edb, expected a49863a8 under lane
+                           inverted, opq run                mask ffffffff (pair 336, four vectors)``
+``+fault=opq_wrap``        the same at the hundredth edge   ``beat at edge 8312, tag 3c, slice 0: lane 0
+                           of the stream with one operand   is 05054769, expected 69697d05 under lane
+                           queued, opq run                  mask ffffffff (pair 541, four vectors)``
+``+fault=opq_reset``       the same for the operand taken   ``beat at edge 9211, tag f7, slice 0: lane 0
+                           at edge n1+3 of the first reset  is 70b95743, expected 6992c4fe under lane
+                           with operands queued, reset run  mask ffffffff (pair 216, four vectors)``
+``+fault=opq_ring_reset``  the same for the operand paired  ``beat at edge 9836, tag c7, slice 0: lane 0
+                           first after the ring reset with  is 34d496f3, expected 8c36ade9 under lane
+                           operands queued, ring_reset run  mask ffffffff (pair 1281, four vectors)``
+``+fault=opq_guards``      every depth, count and edge that ``bench: 42 operands queued at the end of a
+                           the operand-queue cases require  read gap of 62 cycles`` (opq), ``bench: 24
+                           is one more, opq, reset and      operands queued before the reset, expected
+                           ring_reset runs                  25`` (reset), ``bench: 24 operands queued
+                                                            before the ring reset, expected 25``
+                                                            (ring_reset)
+========================== ================================ ============================================
 
-The mutants that these checks were written for fail them as well (see Surviving mutants).
+The mutants that the first three checks were written for fail them as well (see Surviving
+mutants), and the faulty copies of the queue in the section Operand queue fail the operand-queue
+runs.
 
 Surviving mutants
 -----------------
@@ -427,8 +499,8 @@ stated outcome``.
 
 Mutant 90 makes the lane-mask copies of ``u_slice_3`` take and leave a ring reset two edges late
 with ``test_mode`` high. The ring_reset run fails at the first lookup that reads the copy at edge
-r or r+1: ``test mode: beat at edge 10472, operand taken at edge 10465, slice 3 does not show lane
-mask ffffffff, the copy after edge 10468``. The pulse of one ``clk`` cycle, after one write to
+r or r+1: ``test mode: beat at edge 11674, operand taken at edge 11667, slice 3 does not show lane
+mask ffffffff, the copy after edge 11670``. The pulse of one ``clk`` cycle, after one write to
 the mask, shows the late exit as well.
 
 Mutant 96 resets the ring side of the opq_full_cycles crossing with every ring reset, so the first
@@ -497,3 +569,6 @@ Not covered
   copy. Only the bounds (100 ns for lookups, six ``ring_clk`` cycles for counters) are checked.
 - ``ring_clk`` faster than 100 MHz or a ``clk`` period other than the one given.
 - The refused-grant figure at other places in a stream than the one each grants run uses.
+- The register files' clocks with ``scan_en`` high, which enables every file clock gate, and a
+  push and a pop at one edge with 63 or 64 operands queued, which a threshold of 64 never
+  allows.
