@@ -19,6 +19,8 @@ File                               Contents
                                    bench
 ``tb/lutx_slice_pins.sv``          checker bound into ``lutx_slice`` for the project's own
                                    runs: ``rs_valid`` and ``rs_data`` against the port's beats
+``tb/lutx_slice_tb.sv``            testbench ``lutx_slice_tb`` of ``lutx_slice`` at its own
+                                   pins (see Slice testbench)
 ``model/lutx_model.py``            reference model: pairing, lookups, lane enables, counters,
                                    ring nodes, ready latency and copy timing
 ``tests/gen_cases.py``             writes the case files from the reference model
@@ -404,6 +406,146 @@ flattened under new names, with no slice left to bind to. All ten runs pass with
 both simulators on this revision. The four-state simulator builds and runs each of them in
 about a second.
 
+Slice testbench
+---------------
+
+``tb/lutx_slice_tb.sv`` drives ``lutx_slice`` at its own pins as the top does, by the sections
+Slice interface and Pipeline of the plan and the section Slice result pins of the specification.
+It exists for ``rs_valid``, which no run of ``lutx_tb`` can see, because the top times its result
+port by its own shadow of the overflow queue. Like ``lutx_tb`` it has no parameter override, no
+reference into ``dut``, no DPI and no file writes.
+
+Each lookup is drawn as an operation and a whole operand of the top, together with one of the
+four slice positions. The bench fills ``ix_ctl`` and ``ix_data`` from them by the plan's index
+layout and expects the slice's quarter of the result from the lookup function of
+``tb/lutx_tb_pkg.sv``, which the case files tie to the reference model, with every disabled lane
+at zero. A lookup and a table write never share a cycle. A lookup reaches the slice at edge a
+only if the overflow queue was empty after edge a-3, which is the rule the top's shadow applies
+at issue, except in rounds that fill the queue further with up to 40 or 48 lookups
+outstanding. ``rst_n`` and ``ring_rst_n`` change just after an edge of their clock, and the
+first lookup after a reset of ``clk`` reaches the slice at edge r1+3, where r1 is the first edge
+that samples ``rst_n`` high. ``scan_en``, ``test_mode`` and ``scan_in`` stay low.
+
+The result path is followed by a cycle model of the plan's pipeline. At each edge a result
+in S2 passes to S3 if G3 is high, nothing is queued and no read is pending, and is written into
+the overflow queue otherwise. A read starts in a cycle with G2 high, a result queued and no
+write, and loads S3 at the next edge. Every register of the path is cleared at the edges at
+which the slice's registered reset is low. The following is checked in every cycle.
+
+================== ===========================================================================
+Rule               Check
+================== ===========================================================================
+``rs_valid``       high after edge e exactly when the model loads S3 at edge e
+``rs_valid``       high after edge e only with the grant sampled at edge e-2
+``rs_data``        at every load, the oldest lookup outstanding, with disabled lanes zero and,
+                   for LUTI4 with 8-bit elements, lanes 31:16 zero
+``rs_data``        unchanged while ``rs_valid`` is low, but at the edge at which a reset drops
+                   a load
+refused grant      stream run only: with every other grant high, the grant sampled at edge h
+                   refused, and lookups issued by the top's rule, S3 loads at every edge up to
+                   h+1, at none from h+2 to h+7, with the five queued results from h+8 to
+                   h+12, at none from h+13 to h+16 and at every edge from h+17, which is the
+                   table of the Latency section in the slice's edges
+``ring_out``       byte by byte against a model of the slice's node: hop and done bits,
+                   reads of every register and of a missing address, writes of the masks and
+                   framing errors
+disabled_hits      exact when read 100 ns after the pipe has emptied, and zero when read by the
+                   first packet that can reach the slice after the power-up ring reset, at ring
+                   edge m1+1
+progress           no lookup left while the grant has been high for 64 cycles, and none at the
+                   end of the run
+================== ===========================================================================
+
+======================== ======================================================== ======
+Plusargs                 Covers                                                   Cycles
+======================== ======================================================== ======
+``+test=stream``         600 back-to-back lookups, one load in every one of 200   921
+                         cycles, one refused grant, then table writes between
+                         lookups of the same table
+``+test=grants +seed=1`` random grants and bubbles in four rounds, two by the     3,084
+                         top's rule and two with up to 48 lookups outstanding,
+                         single grant pulses 0 to 8 edges after a lookup into an
+                         empty path, grant pulses while results are queued, and
+                         resets of 20 and 2 cycles with at least 8 results
+                         queued, table writes throughout
+``+test=grants +seed=2`` the same with other grants, bubbles and lookups          3,111
+``+test=ring``           lane masks in every group, read-back, stray bytes,       5,286
+                         packets for other hops and one already taken, a ring
+                         reset alone and ``rst_n`` alone, each followed by
+                         lookups and an exact read of disabled_hits
+======================== ======================================================== ======
+
+The slice's sign-off configuration lists the bench as an ``[[extra_bench]]`` with these four
+runs. The sign-off builds it with the slice's RTL and counts its runs for coverage and mutants,
+not for its bench check, and not at a release, where ``lutx_tb`` alone counts. The four runs
+take about one second in Verilator. The bench is built the same way by hand:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -j 4 --build-jobs 4 --top-module lutx_slice_tb \
+       -Mdir build/slice_bench/obj -o lutx_slice_tb rtl/lutx_sync.sv rtl/lutx_reset_sync.sv \
+       rtl/lutx_clock_gate.sv rtl/lutx_ring_node.sv rtl/lutx_cfg_cdc.sv rtl/lutx_count_cdc.sv \
+       rtl/lutx_slice_ring.sv rtl/lutx_ovq_ctl.sv rtl/lutx_ovq_ram.sv \
+       rtl/lutx_slice_gated_register.sv rtl/lutx_lane.sv rtl/lutx_lane_group.sv rtl/lutx_slice.sv \
+       models/fakeram7_64x256.v models/ICGx1_ASAP7_75t_L.v tb/lutx_tb_pkg.sv tb/lutx_slice_tb.sv
+   build/slice_bench/obj/lutx_slice_tb +test=grants +seed=2 +verilator+quiet
+
+The two mutants of ``rs_valid`` that survive the top's sign-off (see Surviving mutants) were
+applied to a copy of ``rtl/lutx_ovq_ctl.sv``, and each fails all four runs at the first cycle
+without a lookup, the same in both simulators.
+
+================================ ===================================================================
+Change                           First error (stream run)
+================================ ===================================================================
+bypass taken without a result    ``rs_valid 1 after edge 137, expected 0 (grants sampled at edges 134
+                                 to 136: 011, 0 lookups outstanding)``
+beat in every cycle              ``rs_valid 1 after edge 132, expected 0 (grants sampled at edges 129
+                                 to 131: 000, 0 lookups outstanding)``
+================================ ===================================================================
+
+The slice's own mutant check (``signoff run signoff/lutx_slice.toml --only bench,mutants -j 4``,
+default draw) draws its mutants from the slice's modules alone, so its numbers name other
+mutants than the top's. Its 2 and 24 (``rtl/lutx_cfg_cdc.sv:44`` and ``rtl/lutx_lane.sv:27``)
+are caught by the lanes and function runs of ``lutx_tb``. The score is the same with and without
+the slice testbench, because ``lutx_tb`` already catches every mutant that it catches.
+
+=================== ====================== ====================== ======================
+Draw                ``lutx_tb`` alone      with ``lutx_slice_tb`` ``lutx_slice_tb`` alone
+=================== ====================== ====================== ======================
+all modules         28 of 30 (93.3 %)      28 of 30 (93.3 %)      25 of 30
+control logic       19 of 20 (95 %)        19 of 20 (95 %)        18 of 20
+survivors           9, 11, 103             9, 11, 103             5, 8, 9, 11, 12, 103,
+                                                                  107
+=================== ====================== ====================== ======================
+
+Survivors 9, 11 and 103 leave the ``clk`` side of the disabled_hits crossing unreset at
+power-up or hold its ring side at the wrong time. The read of disabled_hits by the first packet
+after the power-up ring reset catches 9 and 103 in the four-state simulator, where the stale
+copy is unknown, but not in the sign-off's runs, which start from random values and whose copy
+happens to be refreshed with zero by then. Mutants 5, 8, 12 and 107 change the lane-mask copies
+only while a mask changes or with ``test_mode`` high, which this bench does not drive.
+
+Each check of the slice testbench was seen to fail with a fault planted in its own record, with
+the same first error in both simulators.
+
+======================= ================================ ==========================================
+Plusarg                 Fault and run                    First error
+======================= ================================ ==========================================
+``+fault=rs_valid``     the 60th load is left out of     ``rs_valid 1 after edge 205, expected 0
+                        the model, stream run            (grants sampled at edges 202 to 204: 111,
+                                                         2 lookups outstanding)``
+``+fault=rs_data``      the expected data of the load    ``rs_data after edge 165: lane 0 is
+                        after the 20th are inverted,     f69c7b9c, expected 09638463 under lane
+                        stream run                       mask ffffffff``
+``+fault=grant``        the grant is looked up one edge  ``rs_valid after edge 150 without a grant
+                        late, grants run                 sampled at edge 149``
+``+fault=refusal``      the refused grant is recorded    ``grant refused at edge 399: rs_valid 0
+                        one edge late, stream run        after edge 400, against the stated
+                                                         outcome``
+``+fault=ring``         the high byte of the second      ``ring_out after ring edge 25 is ff,
+                        read is inverted, ring run       expected 00``
+======================= ================================ ==========================================
+
 Planted faults
 --------------
 
@@ -526,7 +668,10 @@ edge 100`` in ``u_slice_3`` for mutant 2 and the same at edges 95 and 96 in ``u_
 mutant 24. That was seen in the four-state simulator on a copy of the RTL under ``build/``, where a parameter
 applies each mutant to its own slice instance alone. The sign-off cannot count these catches,
 because its mutant runs use ``lutx_tb`` alone on the flattened top (see Running the bench), so
-both stay survivors there.
+both stay survivors there. The slice testbench fails both at the slice's own pins (see Slice
+testbench). The top's mutant check cannot count that either, because its runs simulate the
+flattened top, which holds no ``lutx_slice`` for that bench to instantiate, and the slice's own
+check draws its mutants afresh from the slice's modules.
 
 Mutant 97 copies the snapshot of ``u_slice_1``'s disabled_hits in every ``ring_clk`` cycle without
 waiting for the acknowledge. The snapshot changes only at ``clk`` edges a few nanoseconds after
@@ -572,3 +717,5 @@ Not covered
 - The register files' clocks with ``scan_en`` high, which enables every file clock gate, and a
   push and a pop at one edge with 63 or 64 operands queued, which a threshold of 64 never
   allows.
+- At the slice's own pins, lane masks that change while lookups run, ``test_mode`` high, and a
+  ring reset while lookups run. The top's runs cover these through all four slices.

@@ -23,6 +23,12 @@ model = ["models/fakeram7_64x256.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# the slice at its own pins, where rs_valid is judged, because the top does not read it
+[[extra_bench]]
+top = "lutx_slice_tb"
+files = ["tb/lutx_tb_pkg.sv", "tb/lutx_slice_tb.sv"]
+plusargs = ["+test=stream", "+test=grants +seed=1", "+test=grants +seed=2", "+test=ring"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
