@@ -92,7 +92,7 @@ Ports                           Source or destination            Wire, far and n
 - An output's minimum is the nearest wire to T3 less its hold, rounded up from 9 to 12: 0 - 12 = -12.
 - The control ring runs at 10 ns, and the ring ports take 4.0 ns on each side of a hop, as at the top's own ring ports, which leaves 2 ns for the wire between neighbours and for the skew of ``ring_clk``.
 - The scan chain ports take 4.0 ns in the shift mode, where ``clk`` runs at 10 ns. In the functional mode ``scan_en`` is left free, so that the shift paths are repaired for hold with the rest, and the scan ports and ``scan_en`` are timed as data with 300 ps.
-- The index, table-write, grant and result ports take the same 4.0 ns for setup in the shift mode, because ``clk`` runs at 10 ns there, and keep their functional minimum for hold, which does not depend on the period.
+- The index, table-write, grant and result ports have a row of their own in each mode. In the shift mode they keep the functional figures, because the slice's constraints, with which the slice was signed off, give these ports the same delays in both modes. With ``clk`` at 10 ns in that mode the figures hold with a wide margin, and the hold figures do not depend on the period.
 
 ``test_mode`` is held by case analysis, at 0 in the functional mode and at 1 in the shift mode, so it has no budget.
 

@@ -41,10 +41,11 @@ name = ["ix_*", "tw_*", "rs_grant"]
 modes = ["func"]
 input_ns = [0.04, 0.35]
 
+# the slice's constraints give these ports the functional figures in both modes
 [[timing.port]]
 name = ["ix_*", "tw_*", "rs_grant"]
 modes = ["shift"]
-input_ns = [0.04, 4.0]
+input_ns = [0.04, 0.35]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -58,7 +59,7 @@ output_ns = [-0.012, 0.2]
 [[timing.port]]
 name = ["rs_valid", "rs_data*"]
 modes = ["shift"]
-output_ns = [-0.012, 4.0]
+output_ns = [-0.012, 0.2]
 
 [[timing.port]]
 name = ["ring_in*", "ring_rst_n", "scan_in[16]"]
