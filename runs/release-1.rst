@@ -33,7 +33,7 @@ lutx_slice  SIGNOFF FAIL            power, ir, record (26 passed)
 lutx_top    SIGNOFF FAIL            equiv, rtl, power, ir, exceptions, levels, record (23 passed)
 =========== ======================= ===================================================================
 
-Under the release bars every open item fails. Beyond the open items, the release runs failed only on the record, which the slice's recorded run has since written and the top's has not, and at the top on the slice's level check, which follows the slice's verdict.
+The open power and drop items were listed as faults of the sign-off command. They were not: the command documents a macro's figure as power added to each instance and refuses one at or below zero, and the limits of that time gave negative figures. With the specification's own figures in the limits, both checks run and pass at both levels (``top-restructure-1``). Under the release bars every open item fails. Beyond the open items, the release runs failed only on the record, which the slice's recorded run has since written and the top's has not, and at the top on the slice's level check, which follows the slice's verdict.
 
 Figures
 -------

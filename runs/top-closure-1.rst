@@ -13,7 +13,7 @@ The locked limits now count each macro at the specification's power: the registe
     ERROR ir           0 of 1 items passed, 2650 s
     SIGNOFF FAIL lutx_slice (not signed off): 26 passed; failed: power, ir
 
-The sign-off command refuses any macro figure at or below zero, although it adds the figure to the macro's Liberty power. The locked figures are negative by design, so the power and drop checks of both levels can't run, and the top's levels check can't see a passing slice. These stand in ``signoff/pending`` as faults of the command (rows starting with ``tool:``).
+The sign-off command refuses any macro figure at or below zero, because it adds the figure to each instance's Liberty power as the macro's own. The limits of that time gave negative figures, so the power and drop checks of both levels could not run, and the top's levels check could not see a passing slice. They stood in ``signoff/pending`` as faults of the command (rows starting with ``tool:``), which was wrong: the fault lay in the limits' figures, not in the command. The limits now give the specification's 1.5 mW and 3.0 mW, and both checks run and pass at both levels (``top-restructure-1``).
 
 Static drop
 -----------
