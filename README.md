@@ -16,8 +16,8 @@ Dziggetai-LUTX is the table-lookup vector expansion pipe of a server CPU's matri
 | port groups, flat against alone | no group passes alone and fails flat | none; every row timed flat passes | `release-1`, ce96637 |
 | clock spread, all registers flat | 37 ps about the mean (own band) | 42.1 ps spread at SS, every register within 24.3 ps of the mean | `release-1`, ce96637 |
 | slew, load, fanout | Liberty's limits, 320 ps at SS | met at both levels | `release-1`, ce96637 |
-| static drop, slice | 1.0% of the 3% per rail | 0.694% on VDD, 0.701% on VSS (own check) | `release-1`, ce96637 |
-| static drop, top | 2.0% of the 3% per rail | 1.604% on VDD, 1.384% on VSS (own check) | `release-1`, ce96637 |
+| static drop, slice | 1.0% of the 3% per rail | 0.575% on VDD, 0.584% on VSS (sign-off) | slice's recorded run, ce96637 layout |
+| static drop, top | 2.0% of the 3% per rail | 1.54% on VDD, 1.47% on VSS (sign-off, restructured top) | `top-restructure-1`, 09bf272 |
 | throughput | 4,096 result bits per cycle (goal at least 2,048) | 4,096 | bench `workload`, `release-1` |
 | latency | 6 cycles, operand port to result port register | 6, checked on every uncontended beat | bench, `release-1` |
 | die area | at most 21,247.2 um2 (slice), 126,825.1 um2 (top) | 21,247.1 and 126,825 um2 | `release-1`, ce96637 |
@@ -54,7 +54,6 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenR
     make top top-route top-gds top-views            # top to routed and repaired GDS and its views
     make signoff                                    # both levels rebuilt, whole sign-off of each, every own check, one summary
     make handoff                                    # views for chip integration in build/handoff
-    make slice-drop top-drop                        # own static drop check of each routed level
     make ci                                         # the test command that CI runs
 
-`make signoff` rebuilds both levels to GDS, runs the whole sign-off of the slice and then of the top, each recording its figures in `runs/signoff.csv`, runs every own check and self-test (scan shift through every chain, four-state runs, flat timing with the port table, SLVT share, floorplan, clock spread, freeze tables and the static drop), and ends with one table of verdicts in `build/signoff_results/summary.txt`. It takes about two and a half hours at six threads. `make ci` runs the function checks of both levels beside the flow through both routed levels, the early and layout checks, the floorplan, freeze, bump, chain, slack and router gates against `signoff/pending`, and the equivalence proofs of both routed levels, in one make graph at `-j 8`, in about 35 minutes.
+`make signoff` rebuilds both levels to GDS, runs the whole sign-off of the slice and then of the top, each recording its figures in `runs/signoff.csv`, runs every own check and self-test (scan shift through every chain, four-state runs, flat timing with the port table, SLVT share, floorplan, clock spread and freeze tables), and ends with one table of verdicts in `build/signoff_results/summary.txt`. It takes about two and a half hours at six threads. `make ci` runs the function checks of both levels beside the flow through both routed levels, the early and layout checks, the floorplan, freeze, bump, chain, slack and router gates against `signoff/pending`, and the equivalence proofs of both routed levels, in one make graph at `-j 8`, in about 35 minutes.
