@@ -149,10 +149,13 @@ FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_
 flat_session = MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1))) \
     LIBS="$(if $(filter %_SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS))" CHECKS="$(if $(filter %_SS,$(1)),setup hold,hold)" \
     OUT=$(2) $(call PNR_RUN,scripts/flat_timing.tcl,$(2).log)
+# Flat, the top's exceptions at the slices' pins are those of lutx_top.flat.sdc, written for
+# the slices' hierarchical pins, so the functional mode reads its base without the layout's.
 # $(call flat_top_session,MODE_CORNER,OUTPUT,TOP SPEF)
 flat_top_session = NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)" DESIGN=lutx_top BLOCKS="$(FLAT_INSTANCES)" \
     SPEF="$(3) $(foreach instance,$(FLAT_INSTANCES),$(instance)=$(FLAT_SLICE_SPEF))" \
-    SDC_FILE=$(FLAT_CONSTRAINTS)/lutx_top.$(word 1,$(subst _, ,$(1))).sdc $(call flat_session,$(1),$(2))
+    SDC_FILE="$(FLAT_CONSTRAINTS)/lutx_top.$(subst func,func_base,$(word 1,$(subst _, ,$(1)))).sdc \
+    $(FLAT_CONSTRAINTS)/lutx_top.flat.sdc" $(call flat_session,$(1),$(2))
 
 $(FLAT)/%.summary.tsv: private THREADS := 3
 

@@ -63,8 +63,6 @@ set_max_delay 740 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clo
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same holds for every path from ring_clk to clk
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# The ring reset of each slice also enters the slice's clk synchronizers, or in test mode its clk registers directly, and the slice bounds that path from the ring_clk edge at the top by its port budget plus one clk period, so the top keeps the same bound.
-set_max_delay 4740 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_pins {u_slice_*/ring_rst_n}] -to [get_clocks clk]
 
 # scan chains, 15:0 on clk and 16 on ring_clk
 set clk_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]

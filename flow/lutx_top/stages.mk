@@ -5,7 +5,12 @@ TOP := $(BUILD)/lutx_top
 # every RTL file but those of the slice alone, which enters as a black box
 TOP_RTL ?= $(filter-out rtl/lutx_slice.sv rtl/lutx_slice_%.sv rtl/lutx_lane%.sv rtl/lutx_ovq_ram.sv,$(wildcard rtl/*.sv))
 TOP_SDC := constraints/lutx_top.func.sdc
-TOP_SDC_PARTS := constraints/lutx_top.common.sdc $(TOP_SDC) constraints/lutx_top.shift.sdc
+
+# Synthesis reads the functional mode without the exceptions that need the layout or the flat
+# netlist, so that editing those leaves the synthesized netlist as it is.
+TOP_SYNTH_SDC := constraints/lutx_top.func_base.sdc
+TOP_SYNTH_SDC_PARTS := constraints/lutx_top.common.sdc $(TOP_SYNTH_SDC)
+TOP_SDC_PARTS := $(TOP_SYNTH_SDC_PARTS) $(TOP_SDC) constraints/lutx_top.shift.sdc
 TOP_FLOW := flow/lutx_top
 
 # the slice enters as its abstract and its slow timing view
@@ -21,14 +26,14 @@ top-scan: $(TOP)/scan.odb
 top-place: $(TOP)/place.odb
 top-picture: $(TOP)/place.png
 
-$(TOP)/synth.stamp: $(TOP_RTL) $(TOP_SDC_PARTS) $(SYNTH_SCRIPT) $(TOP_LIBS) $(TOP_LEFS) FORCE
+$(TOP)/synth.stamp: $(TOP_RTL) $(TOP_SYNTH_SDC_PARTS) $(SYNTH_SCRIPT) $(TOP_LIBS) $(TOP_LEFS) FORCE
 	$(call stamp,$(SYNTH_VERSION) effort=$(SYNTH_EFFORT) dont_use=$(DONT_USE))
 
 $(TOP)/synth.v: export DESIGN := lutx_top
 $(TOP)/synth.v: export OUT_DIR := $(TOP)
 $(TOP)/synth.v: export RTL_FILES := $(TOP_RTL)
 $(TOP)/synth.v: export BLACKBOXES := lutx_slice
-$(TOP)/synth.v: export SDC_FILE := $(TOP_SDC)
+$(TOP)/synth.v: export SDC_FILE := $(TOP_SYNTH_SDC)
 $(TOP)/synth.v: export DONT_USE := $(DONT_USE)
 $(TOP)/synth.v: export SYNTH_EFFORT := $(SYNTH_EFFORT)
 $(TOP)/synth.v: export SLOW_LIBS := $(TOP_LIBS)
