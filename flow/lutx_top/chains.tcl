@@ -26,11 +26,16 @@ proc scan_reach {net target depth} {
     return -1
 }
 
-# Walks every chain of the chain file from its scan input, through the top's flops and the scan
-# pins of each slice, to its scan output, and fails where a stage is not reached in that order
-# or is reached inverted.
+# Walks every chain of the chain file from its scan input, through the scan pins of each slice
+# and the top's flops, to its scan output, and fails where a stage is not reached in that order
+# or is reached inverted. The file must run each chain through the slices from west to east, as
+# the RTL wires them, before any of the top's flops.
 proc check_chains {path} {
     set block [ord::get_db_block]
+    set slices [lmap entry [lsort -integer -index 1 [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "lutx_slice"} continue
+        list [$inst getName] [[$inst getBBox] xMin]
+    }]] { lindex $entry 0 }]
     set rows [dict create]
     set file [open $path]
     gets $file
@@ -55,6 +60,11 @@ proc check_chains {path} {
             }
             set previous ""
             lappend targets [expr {$cell eq "port" ? "port:$instance" : "$instance/SI"}]
+        }
+
+        set order [lmap slice $slices { set slice "$slice/scan_in\[$chain\]" }]
+        if {[lrange $targets 0 [llength $slices]-1] ne $order || [llength [lsearch -all -regexp $targets {/scan_in\[}]] != [llength $slices]} {
+            error "check_chains: chain $chain does not run through [join $slices {, }] in turn ahead of the top's flops"
         }
 
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
