@@ -45,6 +45,18 @@ top-scan-shift: $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) $(TOP_CHAINS) $(SLIC
 top-scan-shift-self-test: $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) $(TOP_CHAINS) $(SLICE_CHAINS) scripts/scan_shift.py
 	$(call top_scan_shift,$(TOP)/scan_shift_self_test) --self-test
 
+# The top's chain file must run every chain through the slices from west to east, as the RTL
+# wires them, and then through the top's own flops, one clock a chain and the same count each.
+TOP_CHAIN_RULES = $(PYTHON) scripts/chain_summary.py $(TOP_CHAINS) --blocks u_slice_0 u_slice_1 u_slice_2 u_slice_3 \
+    --clocks 0-15=clk 16=ring_clk
+
+.PHONY: top-chains top-chains-self-test
+top-chains: $(TOP_CHAINS) scripts/chain_summary.py
+	$(TOP_CHAIN_RULES)
+
+top-chains-self-test: $(TOP_CHAINS) scripts/chain_summary.py
+	$(TOP_CHAIN_RULES) --self-test
+
 # four states from unknown registers through both resets, on the RTL, the synthesized and the routed netlists
 # $(call four_state,LEVEL,DESIGN FILES,MACRO MODELS,SIMULATOR,REPORT NAME)
 four_state = $(PYTHON) scripts/four_state.py --level $(1) --design $(2) --models $(3) --simulator '$(4)' \
@@ -261,7 +273,7 @@ ci-function: ci-top-function ci-slice-function
 ci-layout: slice slice-route slice-gds slice-views top top-route top-gds \
     ci-slice-early ci-top-early ci-slice-layout \
     floorplan-check floorplan-check-self-test flow-gate freeze-check freeze-check-self-test bump-sources-check slice-chains \
-    slice-equiv slice-equiv-self-test top-equiv top-equiv-self-test
+    top-chains top-chains-self-test slice-equiv slice-equiv-self-test top-equiv top-equiv-self-test
 
 # The function runs read the layout of their level where there is one, so they start first and the
 # stages that write what they read wait for them: the slice's route for the slice's run, and the
