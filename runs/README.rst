@@ -39,6 +39,11 @@ top, 8f24810                  route         +35.5       0        +7.5 FF   0    
 `top-closure-1`_, ce96637     repair        +11.6 ext.  0        +11.6 FF  0          0       95,171
 `release-1`_, slice ce96637   sign-off      +10.5 ext.  0        +10.5 FF  0          0       13,058
 `release-1`_, top ce96637     sign-off      +19.6 ext.  0        +11.4 FF  0          0       95,171
+`top-restructure-1`_, 09bf272 placement     -18.9       -72.3    +28.4     0 gcells   not run 94,294
+`top-restructure-1`_, 09bf272 route         +9.5        0        +13.3 FF  0          0       95,797
+`top-restructure-1`_, 09bf272 sign-off      passes      0        passes    0          0       95,797
+`top-restructure-1`_, cc70653 placement     n/a         n/a      n/a       0 gcells   not run 94,294
+`top-restructure-1`_, 460573a route         +16.5       0        +13.0 FF  0          0       95,421
 ============================= ============= =========== ======== ========= ========== ======= ==========
 
 The ``top-closure-1`` rows are the top's routes of this closure on the slice of 6b53480: a new synthesized netlist with the ring reset bound in a flat-only file (stopped after 19 iterations of the router), the same with every change that the trials favoured (flops after slice 3 in slabs), the same with the stitching by location, the landed route with its chains rejoined in the repair stage, and the landed route with the repair stage of commit ce96637. Their slack is the flow's, at SS on extracted wires. The ``release-1`` rows are the whole sign-off runs of release 1.0, on sign-off's extraction.
@@ -47,6 +52,7 @@ The rows of 6b53480 and f46d5a1 come from one clean checkout built at six thread
 
 The slice rows from e4229c3 come from that commit's flow run from a clean checkout at six threads, which reproduced the DEF of the sign-off run bit for bit. Their hold is at FF; the sign-off row is timed on extracted parasitics and counts KLayout DRC markers beyond a stock block's. The two rows of 8f24810 are the top placed and routed from a clean checkout of that commit with the routed slice's views, the routed slack by the flow's own extraction; the top's whole sign-off has not run. The ``top_route_1`` rows below it were run on copies of the slice's views; the two that stopped at global routing give the slack after the clock tree and the overflow of the route that failed, and the kept run gives the slack on extracted wires.
 
+.. _top-restructure-1: top-restructure-1.rst
 .. _slice-synth-1: slice-synth-1.rst
 .. _slice-place-1: slice-place-1.rst
 .. _top_synth_1: top_synth_1.rst
