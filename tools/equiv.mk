@@ -47,10 +47,10 @@ equiv_verdict = $(call EQUIV_RUN,$(1),job.yaml,report) || { tail -5 $(1)/report.
     grep -q '^EQUIVALENT (exit 0)' $(2) || { echo "no verdict of equivalence in $(1)/report.out"; exit 1; }; \
     cat $(2)
 
-# $(call equiv_planted_verdict,FOLDER,OUTPUT PORT,TARGET): exit 1 and a difference at the port
-equiv_planted_verdict = $(call EQUIV_RUN,$(1),planted.yaml,planted); status=$$?; \
-    if [ $$status -ne 1 ]; then tail -5 $(1)/planted.out; echo "self-test: exit $$status where a difference (1) was due"; exit 1; fi; \
-    grep -h -E 'Found difference for|Verdict:' $(1)/planted.out | sed 's/^.*\] //' > $(3); \
+# $(call equiv_planted_verdict,FOLDER,OUTPUT PORT,TARGET[,JOB]): exit 1 and a difference at the port
+equiv_planted_verdict = $(call EQUIV_RUN,$(1),$(or $(4),planted).yaml,$(or $(4),planted)); status=$$?; \
+    if [ $$status -ne 1 ]; then tail -5 $(1)/$(or $(4),planted).out; echo "self-test: exit $$status where a difference (1) was due"; exit 1; fi; \
+    grep -h -E 'Found difference for|Verdict:' $(1)/$(or $(4),planted).out | sed 's/^.*\] //' > $(3); \
     grep -q -x -F 'Found difference for PO: $(2) (index 0)' $(3) || { echo "self-test: no difference at $(2)"; exit 1; }; \
     cat $(3)
 
@@ -102,7 +102,7 @@ TOP_EQUIV_RTL := $(TOP_RTL) rtl/lutx_slice.sv
 TOP_EQUIV_TIE_SCAN ?= no
 
 top-equiv: $(TOP_EQUIV)/verdict.txt
-top-equiv-self-test: $(TOP_EQUIV)/planted_verdict.txt
+top-equiv-self-test: $(TOP_EQUIV)/planted_verdict.txt $(TOP_EQUIV)/scan_read_verdict.txt
 
 # the placed top, whose flops are not stitched yet, in a folder of its own
 TOP_EQUIV_PLACED ?= $(TOP)/equiv_placed
@@ -124,46 +124,36 @@ EQUIV_TIE_SCAN = perl -0777 -pe ' \
     s/^( SDF\w+ [^;]*?)\)\);$$/my $$cell = $$1; $$cell =~ m{\.SI\(} ? "$$cell));" : do { $$tied++; "$$cell),\n    .SI(1\x27b0));" }/gme; \
     END { print STDERR "open scan inputs tied low: ", $$tied // 0, "\n" }' $(1) > $(2)
 
+# Every slice keeps its scan pins in both designs. The instances are found after a newline,
+# because ^ under /m took perl minutes on the routed top.
+EQUIV_SLICE_SCAN_PINS = perl -0777 -ne ' \
+    my $$slices = () = /\n *lutx_slice +\S+ +\(/g; \
+    my $$linked = () = /\n *lutx_slice +\S+ +\((?:(?!\);).)*?\.scan_in\(\s*[^()\s][^()]*\)(?:(?!\);).)*?\.scan_out\(\s*[^()\s][^()]*\)/gs; \
+    die "scan pins connected on $$linked of $$slices slices in $(1)\n" unless $$slices && $$linked == $$slices; \
+    print "slices, each with its scan pins connected: $$slices\n"' $(1)
+
 $(TOP_EQUIV)/in/netlist.v: $(TOP_EQUIV_NETLIST) $(TOP_EQUIV)/equiv.stamp
 	mkdir -p $(@D)
 ifeq ($(TOP_EQUIV_TIE_SCAN),yes)
 	$(call EQUIV_TIE_SCAN,$<,$@.tied)
 	$(call EQUIV_SCAN_LINKED,$@.tied)
-	$(call EQUIV_SLICE_SCAN_IN_OFF,$@.tied,$@.slices)
+	$(call EQUIV_SLICE_SCAN_PINS,$@.tied)
+	$(call EQUIV_SCAN_OFF,$@.tied,$@)
 	rm -f $@.tied
 else
 	$(call EQUIV_SCAN_LINKED,$<)
-	$(call EQUIV_SLICE_SCAN_IN_OFF,$<,$@.slices)
+	$(call EQUIV_SLICE_SCAN_PINS,$<)
+	$(call EQUIV_SCAN_OFF,$<,$@)
 endif
-	$(call EQUIV_SCAN_OFF,$@.slices,$@)
-	rm -f $@.slices
 
-# The RTL feeds each slice's scan_in from the top's scan_in or from the slice to its west, and
-# the stitched chains feed it from the top's ports and flops. So scan_in is taken off the slice
-# box and off its instances in both designs, while scan_out stays on the box as a free value of
-# both. This hides no functional difference. The slice reads scan_in only through the scan
-# inputs of its flops, which scan_en selects, and its own proof finds it equal to its RTL, which
-# never reads scan_in, while scan_en is low. The top's proof holds scan_en low as well and still
-# compares the slices' scan_en pins, so it waits for the slice's verdict.
-
-# $(call EQUIV_SLICE_SCAN_IN_OFF,INPUT,OUTPUT)
-# The instances are found after a newline, because ^ under /m took perl minutes on the routed top.
-EQUIV_SLICE_SCAN_IN_OFF = perl -0777 -pe ' \
-    my $$slices = () = /\n *lutx_slice +\S+ +\(/g; \
-    my $$taken = s/(\n *lutx_slice +\S+ +\((?:(?!\);).)*?)\.scan_in\([^()]*\),\s*/$$1/gs; \
-    die "scan_in taken off $$taken of $$slices slices in $(1)\n" unless $$slices && $$taken == $$slices' $(1) > $(2)
-
-# $(call EQUIV_BOX_SCAN_IN_OFF,INPUT,OUTPUT)
-EQUIV_BOX_SCAN_IN_OFF = perl -0777 -pe ' \
-    s/^(module lutx_slice\([^)]*?)\bscan_in, /$$1/m or die "no scan_in in the ports of lutx_slice\n"; \
-    s/^\s*input \[16:0\] scan_in;\n//m or die "no declaration of scan_in in lutx_slice\n"; \
-    die "scan_in left in $(1)\n" if /\bscan_in\b/' $(1) > $(2)
-
+# The slices' scan pins and the scan inputs stay in both designs, so a functional read of any
+# of them with scan_en low is found. The slices are boxes compared at their pins, and the RTL
+# feeds each slice's scan_in from the top's scan_in or from the slice to its west, as the stitched
+# chains do. Only the scan_out ports are taken off, because the RTL drives them from slice 3 and
+# the layout from the last of the top's flops in each chain.
 $(TOP_EQUIV)/in/reference.v $(TOP_EQUIV)/in/reference.v.boxes &: $(TOP_EQUIV)/equiv.stamp
-	mkdir -p $(TOP_EQUIV)/rtl $(TOP_EQUIV)/in
-	$(call EQUIV_REF,lutx_top,$(TOP_EQUIV)/rtl/reference.v,$(TOP_EQUIV)/reference.log,--blackbox lutx_slice,$(TOP_EQUIV_RTL))
-	$(call EQUIV_SLICE_SCAN_IN_OFF,$(TOP_EQUIV)/rtl/reference.v,$(TOP_EQUIV)/in/reference.v)
-	$(call EQUIV_BOX_SCAN_IN_OFF,$(TOP_EQUIV)/rtl/reference.v.boxes,$(TOP_EQUIV)/in/reference.v.boxes)
+	mkdir -p $(TOP_EQUIV)/in
+	$(call EQUIV_REF,lutx_top,$(TOP_EQUIV)/in/reference.v,$(TOP_EQUIV)/reference.log,--blackbox lutx_slice,$(TOP_EQUIV_RTL))
 
 # No hints: the top's synthesis stages hold the slices as cells of their timing view, which
 # the checker can't read beside the slices declared by their RTL.
@@ -184,3 +174,16 @@ $(TOP_EQUIV)/planted.yaml: $(TOP_EQUIV)/equiv.stamp
 
 $(TOP_EQUIV)/planted_verdict.txt: $(TOP_EQUIV)/in/planted.v $(TOP_EQUIV)/in/reference.v $(TOP_EQUIV)/planted.yaml
 	$(call equiv_planted_verdict,$(TOP_EQUIV),rf_res_valid,$@)
+
+# self-test: the register of rf_res_valid reads its own scan input as data, as a scan hop that
+# reached the selected side of its mux would, and the proof must find the difference
+$(TOP_EQUIV)/in/scan_read.v: $(TOP_EQUIV)/in/netlist.v scripts/plant_scan_read.py
+	$(PYTHON) scripts/plant_scan_read.py $< --output rf_res_valid --cell OR2x2_ASAP7_75t_R --out $@
+	! cmp -s $< $@
+
+$(TOP_EQUIV)/scan_read.yaml: $(TOP_EQUIV)/equiv.stamp
+	$(call equiv_job,lutx_top,scan_read.v,scan_read) > $@
+
+$(TOP_EQUIV)/scan_read_verdict.txt: $(TOP_EQUIV)/in/scan_read.v $(TOP_EQUIV)/in/reference.v $(TOP_EQUIV)/scan_read.yaml \
+    | $(TOP_EQUIV)/planted_verdict.txt
+	$(call equiv_planted_verdict,$(TOP_EQUIV),rf_res_valid,$@,scan_read)
