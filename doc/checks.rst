@@ -8,6 +8,7 @@ Check                     Script                       Input                    
 ========================= ============================ ================================================ ==========================================
 scan shift                ``scripts/scan_shift.py``    netlists of a stitched or routed level and its   ``slice-scan-shift``, ``top-scan-shift``
                                                        blocks, and the chain files
+chain rules               ``scripts/chain_summary.py`` chain file of the stitched top                   ``top-chains``
 four states after reset   ``scripts/four_state.py``    RTL, synthesized or routed netlists of a level   ``four-state``, ``four-state-synth``,
                                                                                                         ``four-state-final``
 SLVT share                ``scripts/vt_share.py``      DEF or netlist of each level                     ``vt-share``
@@ -16,7 +17,7 @@ flat timing               ``scripts/flat_timing.tcl``  netlists and SPEF files o
                           ``scripts/port_table.py``
 ========================= ============================ ================================================ ==========================================
 
-The self-tests run as ``slice-scan-shift-self-test``, ``top-scan-shift-self-test``, ``four-state-self-test`` (RTL and synthesized netlists), ``four-state-final-self-test``, ``vt-share-self-test`` and ``slice-clock-report-self-test``. The target ``checks`` runs the checks of the RTL, the synthesized netlists and the slice, and ``checks-self-test`` their self-tests. The checks that need the routed top run as ``checks-routed`` (the top's scan shift, the four states of the routed netlists and the flat timing) and ``checks-routed-self-test`` (with ``top-scan-shift-self-test``, ``four-state-final-self-test`` and ``flat-timing-self-test``), and the top's clock report runs alone. The simulator and the layout tool are those of tools/, and every simulation uses at most three threads.
+The self-tests run as ``slice-scan-shift-self-test``, ``top-scan-shift-self-test``, ``top-chains-self-test``, ``four-state-self-test`` (RTL and synthesized netlists), ``four-state-final-self-test``, ``vt-share-self-test`` and ``slice-clock-report-self-test``. The target ``checks`` runs the checks of the RTL, the synthesized netlists and the slice, and ``checks-self-test`` their self-tests. The checks that need the routed top run as ``checks-routed`` (the top's scan shift, the four states of the routed netlists and the flat timing) and ``checks-routed-self-test`` (with ``top-scan-shift-self-test``, ``four-state-final-self-test`` and ``flat-timing-self-test``), and the top's clock report runs alone. The simulator and the layout tool are those of tools/, and every simulation uses at most three threads.
 
 ``make signoff`` runs every check and self-test of this document after the whole sign-off of both levels, each in a make of its own so that a failure stops none of the others, and ``scripts/signoff_summary.py`` then prints one table of the runs' verdicts, their failed and open items and the checks' results. The summary fails an item whose record is missing or does not parse, a whole run whose verdict line and report disagree, and a check that exits 0 while its log ends on a failure. A failed check whose name is a row of ``signoff/pending`` counts as open. The summary's self-test (``signoff-summary-self-test``) plants thirteen bad records and passes only if each one fails.
 
@@ -67,10 +68,10 @@ Netlist            Chains                                                       
 ================== ================================================================ ====== ====== ==========
 slice, stitched    16 on ``clk`` of 439 or 440 flops, 1 on ``ring_clk`` of 99        7135   536    2 s
 slice, routed      the same                                                         7135   536    2 s
-top, routed        16 on ``clk`` of 2327 to 2336 flops, 1 on ``ring_clk`` of 500    37813  2432   7 s
+top, routed        16 on ``clk`` of 2361 to 2366 flops, 1 on ``ring_clk`` of 500    38332  2462   6 s
 ================== ================================================================ ====== ====== ==========
 
-No chain holds a lockup latch. Of the top's chains, those on ``clk`` take 571 to 576 of the top's own flops and 439 or 440 from each slice, and the chain on ``ring_clk`` takes 104 and 99 from each slice. Reading and tracing the netlists takes most of the run, about 40 s on the top.
+No chain holds a lockup latch. Each of the top's chains runs through the four slices from west to east and then through the top's own flops. Those on ``clk`` take 439 or 440 flops from each slice and 605 or 606 of the top's own, and the chain on ``ring_clk`` takes 99 from each slice and 104 of the top's own. Reading and tracing the netlists takes most of the run, about 40 s on the top.
 
 The self-test starts from a clean run, which must pass, and plants its faults in copies of the inputs. The flops of faults 1 and 3 are the level's own, and faults 5 and 6 are planted only where the chains cross a block.
 
@@ -82,7 +83,7 @@ The self-test starts from a clean run, which must pass, and plants its faults in
 2   the port row of the last chain given the opposite inversion              chain 16 fails, every bit wrong  chain 16 fails, every bit wrong
 3   the scan enable of a flop in the second half of the first chain tied     chain 0 fails, every bit unknown chain 0 fails, every bit unknown
     low
-4   the test enable of the first clock gate tied low                         chain 12 fails, every bit        chains 9 to 14 fail, every bit unknown
+4   the test enable of the first clock gate tied low                         chain 12 fails, every bit        chains 1 to 7 fail, every bit unknown
                                                                              unknown
 5   the scan input of the second slice on the first chain left open                                           chain 0 fails, in structure and every bit
                                                                                                               unknown
@@ -91,6 +92,35 @@ The self-test starts from a clean run, which must pass, and plants its faults in
 === ======================================================================== ================================ ==========================================
 
 The self-test takes about a minute on the slice and five on the top.
+
+Chain rules
+-----------
+
+The top's stitching keeps the scan order of the RTL, and ``scripts/chain_summary.py`` holds the top's chain file to it. Every chain must meet these rules:
+
+- it runs from its scan input through ``u_slice_0`` to ``u_slice_3``, each once and in that order, and only then through the top's own flops,
+- all its elements are clocked by one clock, ``clk`` for chains 0 to 15 and ``ring_clk`` for chain 16,
+- its last flop is not the first stage of a synchronizer (a name that holds ``.stage1``),
+- on each clock, the counts of the top's own flops in its chains differ by at most one.
+
+The script prints each chain's clock, length, own flops, latches, output inversion and last flop, and the faults it found. The chain walk of the routed top in the route and repair stages holds the chain file to the same order of slices before it follows the chains through the database. The self-test (``top-chains-self-test``) plants four faults in copies of the file, and each must fail: the last own flop of chain 0 moved ahead of its slices, one flop of chain 16 given the clock ``clk``, two own flops moved from chain 0 to chain 1, and the last flop of chain 0 renamed as a first stage. The chain file of the top of commit d3b3ec8, which was stitched by location with the top's flops between the slices, fails on all 17 chains and on the share (571 to 575 own flops a chain).
+
+Scan inputs in the functional mode
+----------------------------------
+
+In the functional mode the top's constraints take setup off the paths through the slices' ``scan_out`` pins and into their ``scan_in`` pins, because the kit's scan flop times its scan input whatever ``scan_en`` holds. The equivalence proof of the routed top against its RTL (``top-equiv``, Tools, section Equivalence) shows that these inputs can't reach the design in that mode. It holds ``scan_en`` low and keeps every scan input in both designs: the ``scan_in`` ports, the ``scan_in`` and ``scan_out`` pins of every slice, and the scan input of every flop. The slices are boxes compared at their pins, and their ``scan_out`` pins are free values of both designs. Every output of the top and every input of a slice must then equal the RTL's, whose registers and outputs read no scan input. Only the ``scan_out`` ports are left out, because the RTL drives them from slice 3 and the layout from the last of the top's flops in each chain. The slice's own proof shows its outputs independent of its ``scan_in`` while ``scan_en`` is low.
+
+The self-test (``top-equiv-self-test``) plants two faults in copies of the routed netlist, and the checker must find each as a difference at ``rf_res_valid``:
+
+=== ================================================================================ ====================================
+#   Fault                                                                            Seen on the routed top
+=== ================================================================================ ====================================
+1   the buffer of ``rf_res_valid`` fed 0                                             found, 25.2 s
+2   the register behind ``rf_res_valid`` takes the OR of its data input and its own  found, 5.9 s
+    scan input as data (``scripts/plant_scan_read.py``)
+=== ================================================================================ ====================================
+
+The proof of the top of commit 2143246 passes in 8.2 s. The top of commit d3b3ec8, stitched by location with the top's flops ahead of each slice, fails it at ``u_slice_0.scan_in[15]``.
 
 Four states after reset
 -----------------------
@@ -161,11 +191,13 @@ The sign-off times the top with each slice as its timing view, so it leaves out 
 ======== ======================================================= ================================
 Level    Netlists and parasitics                                 Constraints
 ======== ======================================================= ================================
-flat     ``$(TOP)/final.v`` and ``$(SLICE)/final.v``, with        ``constraints/lutx_top.MODE.sdc``
-         ``$(TOP)/final.spef`` and ``$(SLICE)/route.spef``
-         read once for each instance
+flat     ``$(TOP)/final.v`` and ``$(SLICE)/final.v``, with       ``constraints/lutx_top.MODE.sdc``
+         ``$(TOP)/final.spef`` and ``$(SLICE)/route.spef``       (``func_base`` in the functional
+         read once for each instance                             mode), then ``lutx_top.flat.sdc``
 alone    ``$(SLICE)/final.v`` with ``$(SLICE)/route.spef``        ``constraints/lutx_slice.MODE.sdc``
 ======== ======================================================= ================================
+
+The top's constraints write their exceptions at the slices' pins for the slice as a cell, where a path ends at its input pin. Flat, those pins are hierarchical and end no path, so the functional mode is read without them (``lutx_top.func_base.sdc``), and ``lutx_top.flat.sdc`` adds them again through the slices' pins, together with the bound on the ring reset through each slice's ``ring_rst_n``, which only flat runs on into the slice's synchronizers.
 
 Each level is timed in both modes, for setup and hold at SS and for hold at FF, with the kit's libraries of the corner (``SLOW_LIBS`` or ``FAST_LIBS``) and the macros' typical views. The slice is linked as its netlist, written from ``$(SLICE)/final.odb`` without fillers, taps and decaps. As in the sign-off, a session reads the parasitics, sets ``::clock_tree_built``, reads the constraints, propagates every clock and reads the parasitics again, because a net keeps the model of its first timing until they are read anew. Without ``::clock_tree_built`` the port budgets count from the ideal clock edge, and on an earlier layout the top then missed setup by 350 ps and hold by 382 ps.
 
