@@ -44,7 +44,12 @@ top, 8f24810                  route         +35.5       0        +7.5 FF   0    
 `top-restructure-1`_, 09bf272 sign-off      passes      0        passes    0          0       95,797
 `top-restructure-1`_, cc70653 placement     n/a         n/a      n/a       0 gcells   not run 94,294
 `top-restructure-1`_, 460573a route         +16.5       0        +13.0 FF  0          0       95,421
+`top-scan-2`_, d3b3ec8        repair        +11.6 ext.  0        +11.6 FF  0          0       95,171
+`top-scan-2`_, first RTL      repair        +20.6 ext.  0        +12.1 FF  0          0       n/a
+`top-scan-2`_, 2143246        repair        +17.7 ext.  0        +13.0 FF  0          0       95,630
 ============================= ============= =========== ======== ========= ========== ======= ==========
+
+The ``top-scan-2`` rows are the top of commit d3b3ec8 as committed, the top stitched in the scan order of the RTL on the RTL of d3b3ec8, and the same stitching at commit 2143246 on the restructured RTL, each timed by the flow at SS on extracted wires after the repair stage.
 
 The ``top-closure-1`` rows are the top's routes of this closure on the slice of 6b53480: a new synthesized netlist with the ring reset bound in a flat-only file (stopped after 19 iterations of the router), the same with every change that the trials favoured (flops after slice 3 in slabs), the same with the stitching by location, the landed route with its chains rejoined in the repair stage, and the landed route with the repair stage of commit ce96637. Their slack is the flow's, at SS on extracted wires. The ``release-1`` rows are the whole sign-off runs of release 1.0, on sign-off's extraction.
 
@@ -67,3 +72,4 @@ The slice rows from e4229c3 come from that commit's flow run from a clean checko
 .. _flat-timing-1: flat-timing-1.rst
 .. _top-closure-1: top-closure-1.rst
 .. _release-1: release-1.rst
+.. _top-scan-2: top-scan-2.rst
