@@ -207,5 +207,6 @@ $(TOP)/views/lutx_top_%.lib: $(TOP)/views.stamp
 
 # picture of the routed top for the README, small enough to commit
 top-routed-picture: $(TOP)/final.def flow/common/routed_picture.tcl
-	DEF_FILE=$(TOP)/final.def LEF_FILES="$(TOP_LEFS)" IMAGE=runs/lutx_top_routed.png IMAGE_WIDTH=960 QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(TOP)/final.def LEF_FILES="$(TOP_LEFS)" IMAGE=runs/lutx_top_routed.png IMAGE_WIDTH=1400 \
+	    IMAGE_AREA="0 180 477.36 265.68" QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit flow/common/routed_picture.tcl > $(TOP)/routed_picture.log 2>&1
