@@ -120,7 +120,7 @@ The plan was reviewed against the requirements before design work began. The rev
    * - DR-22
      - medium
      - The plan's cut table gave about 1,000 wires at the slice boundaries and omitted the busiest cuts. The placed netlist crossed 1,808 nets at x = 274 um (bank 8's pin channel), 1,778 over bank 8 and 1,685 at bank 7, because the eastern table-write register was placed in the centre gap, and the track counts ignored the M6 straps (518 and 406 M6 tracks are left, not 624 and 437).
-     - The cut table is taken from the placed netlist and its trial global route, per layer, with the grid's straps taken off and the bank channel cuts included, and each half's table-write register is kept out of the centre gap.
+     - The cut table is taken from the placed netlist and its trial global route, per layer, with the grid's straps taken off and the bank channel cuts included. Keeping the eastern table-write register over the boundary of its slices made bank 8's cut worse (1,971 nets against 1,793), because slice 2's table-write pins lie west of bank 8, so both registers stay in their halves' regions. The bank pin edges stay over 70%, as the plan states.
      - The cut table of each placed top in its run record, against 70% of the tracks left on each layer.
    * - DR-23
      - low
