@@ -3,25 +3,25 @@ Integration of lutx_top
 
 ``lutx_top`` is a hardened block of 477.36 by 265.68 um in ASAP7 that serves one matrix unit of the chip. It contains four instances of the partition ``lutx_slice`` (``u_slice_0`` to ``u_slice_3`` from west to east), sixteen ``fakeregfile_64x64`` macros in the strip above the slices and four ``fakeram7_64x256`` macros in each slice. It runs ``clk`` at 740 ps and the control ring at 10 ns. The register file lies to its north, the sequencer to its west, and the control ring passes through it from the neighbour on the west to the neighbour on the east. The behaviour at the ports is specified in the Interface of lutx_top, and the floorplan and clocking are derived in the Implementation plan of Dziggetai-LUTX.
 
-The design is not signed off, and the items that are still open are listed at the end of this document.
+The items that are still open are listed at the end of this document.
 
 Placement
 ---------
 
 The block is placed in R0, with the register file's edge to the north. Its pins lie on the kit's tracks, counted from the block's origin (M4 on a pitch of 0.048 um with an offset of 0.012 um in y, M5 on 0.048 um with 0.012 um in x, M7 on 0.064 um with 0.016 um in x). With the chip's tracks at the same offsets, the origin must therefore lie on a multiple of 0.192 um in x and 0.048 um in y. The pin sides follow the neighbours, so the block is not meant to be mirrored or rotated.
 
-The core margin is 1.08 um. The slices stand flush with the bottom of the core, with channels of 9.94 um between them, and the strip above them runs from y = 195.48 um to the top of the core at 264.6 um. It holds the top's logic and the row of register files, whose western eight are mirrored so that every macro's pins face the centre.
+The core margin is 1.08 um. The slices stand flush with the bottom of the core, with channels of 9.94 um between them, and the strip above them runs from y = 195.48 um to the top of the core at 264.6 um. It holds the top's logic and the row of register files, whose western eight are mirrored so that every macro's pins face the centre. Each register file is one bank of the operand queue, and the bank's tail, head and bypass choice and its 64 bits of T1 are placed in the rows below it. The crossbar and T2 are built in two halves, each with its own table-write register, placed over slices 0 and 1 and over slices 2 and 3.
 
-=========================================== ===================== =========================== ===========
-Instance                                    Master                Origin (um)                 Orientation
-=========================================== ===================== =========================== ===========
-``u_slice_0``                               ``lutx_slice``        5.184, 1.080                R0
-``u_slice_1``                               ``lutx_slice``        124.416, 1.080              R0
-``u_slice_2``                               ``lutx_slice``        243.648, 1.080              R0
-``u_slice_3``                               ``lutx_slice``        362.880, 1.080              R0
-``u_issue.u_opq.g_ram[0:7].u_ram.u_macro``  ``fakeregfile_64x64`` 87.426 to 191.214, 235.440  MY
-``u_issue.u_opq.g_ram[8:15].u_ram.u_macro`` ``fakeregfile_64x64`` 277.560 to 381.294, 235.440 R0
-=========================================== ===================== =========================== ===========
+==================================================== ===================== =========================== ===========
+Instance                                             Master                Origin (um)                 Orientation
+==================================================== ===================== =========================== ===========
+``u_slice_0``                                        ``lutx_slice``        5.184, 1.080                R0
+``u_slice_1``                                        ``lutx_slice``        124.416, 1.080              R0
+``u_slice_2``                                        ``lutx_slice``        243.648, 1.080              R0
+``u_slice_3``                                        ``lutx_slice``        362.880, 1.080              R0
+``u_issue.u_opq.g_bank[0:7].u_bank.u_ram.u_macro``   ``fakeregfile_64x64`` 87.426 to 191.214, 235.440  MY
+``u_issue.u_opq.g_bank[8:15].u_bank.u_ram.u_macro``  ``fakeregfile_64x64`` 277.560 to 381.294, 235.440 R0
+==================================================== ===================== =========================== ===========
 
 The place of every macro is given in the freeze table. The kit has no layout for the two memories, so both GDS files hold ``fakeregfile_64x64`` and ``fakeram7_64x256`` as empty cells, placed and named as in the DEF. Their layout must be added at chip assembly.
 
@@ -82,17 +82,30 @@ The supply pins are the M9 straps of ``VDD`` and ``VSS``, 45 straps of each rail
 
 The chip's bump map is not known to the block. The drop analysis of the top therefore assumes an array of 16 um bumps on a 40 um pitch over the whole die, centred on it, with ``VDD`` and ``VSS`` alternating as on a chessboard. Each rail then has a bump every 56.6 um on the diagonals, which makes 12 by 7 bumps, 42 on each rail, over this die. The feed points under each bump are listed in ``lutx_top.bumps.toml``. The chip must give the block at least this density of bumps on each rail.
 
-The static drop allowed is 3% of the supply per rail. The two levels add, so the limit is shared between them.
+The static drop allowed is 3% of the supply per rail. The two levels add, so the limit is shared between them. The figures below are sign-off's, from its static analysis of each routed level with the power of every instance on the workload run.
 
-=================================== ===== ============================== ============
-Part of the rail                    Share Release run (own drop check)   Run
-=================================== ===== ============================== ============
-bumps to the slice pins, and the    2.0%  1.604% on VDD, 1.384% on VSS   ``release-1``
-top's own cells and macros
-inside each slice                   1.0%  0.694% on VDD, 0.701% on VSS   ``release-1``
-=================================== ===== ============================== ============
+================================================= ===== ============================== =====================
+Part of the rail                                  Share Sign-off                       Run
+================================================= ===== ============================== =====================
+bumps to the slice pins and the top's cells       2.0%  1.54% on VDD, 1.47% on VSS     ``top-restructure-1``
+inside each slice                                 1.0%  0.575% on VDD, 0.584% on VSS   ``release-2``
+================================================= ===== ============================== =====================
 
-Sign-off's power and drop checks can't run on the locked macro figures (Open items), so these figures come from the project's own drop check, which solves each rail of the routed database with the power of each instance from sign-off's power step, the macros at the specification's figures (1.587 mW for each register file, 3.108 mW for each overflow-queue SRAM) and each slice at its own total of 41.5 mW, fed at the assumed bump array. The top draws 244.2 mW on the workload run. At the top the worst node on ``VDD`` is a clock buffer beside register file 7 and on ``VSS`` register file 6, and the slices' pins lie at 0.57 to 0.61%.
+Sign-off counts each macro at its Liberty power, the energy of its clock pins at the workload's activity, and adds the specification's figure to it (1.5 mW for each register file and 3.0 mW for each overflow-queue SRAM). Each slice draws 56.05 mW, and the top draws 306.0 mW with its four slices. At the top the worst node on ``VDD`` lies at the supply pins of ``u_slice_2`` (10.8 mV) and on ``VSS`` at those of ``u_slice_1`` (10.3 mV). Inside the slice, which is fed at its 36 M6 supply pins of each rail, the worst nodes are input buffers beside its pin row (4.03 mV on ``VDD`` and 4.08 mV on ``VSS``). The top's figures come from the whole sign-off of the same RTL with the top's flops stitched by location (``top-restructure-1``).
+
+The register files' clocks are gated by their enables (section Clocks). Sign-off's figures for the sixteen files with free clocks, on the layout of release 1.0, and with gated clocks, on the restructured top, are both from ``top-restructure-1``:
+
+======================= ======================== =============================
+Sign-off, top           Free clocks              Gated clocks
+======================= ======================== =============================
+register files, Liberty 117.5 mW (7.35 each)     2.1 mW (0.13 each)
+register files, added   24.0 mW                  24.0 mW
+top with its slices     418.5 mW                 306.0 mW
+drop on ``VDD``         5.28% at register file 3 1.54% at ``u_slice_2``'s pins
+drop on ``VSS``         4.89% at register file 6 1.47% at ``u_slice_1``'s pins
+======================= ======================== =============================
+
+The workload run never queues an operand, so each file is clocked only when it is written. The files' power rises with their activity, and a traffic that fills the queue will draw more than these figures.
 
 Clocks
 ------
@@ -106,22 +119,24 @@ Port           Edge       Layer Use
 
 ``clk`` enters at the centre of the north edge and reaches each slice at the middle of its pin row. ``ring_clk`` enters low on the west edge, beside the ring input. The crossings between the two clocks lie inside the block and are synchronized there, so the chip does not relate them. Clocks are propagated in the timing views, so the arcs from ``clk`` and ``ring_clk`` include the block's insertion delay.
 
-The insertion delay below runs from each clock pin to the clock pins of the registers, midway between the early and the late arrival. It was measured flat, with the routed slice in each of the four instances and the flow's parasitics of both levels, one corner a session. The skew is the spread of the arrivals over the registers named.
+Each register file of the operand queue has its write clock gated by its write enable and its read clock by its read enable. The 32 gates (``ICGx4_ASAP7_75t_L``) stand in the first rows below the row of files, and each is fed from the ``clk`` tree through a buffer at a point whose arrival is 0.7 of the registers' mean insertion delay at SS, so that the enables from the shared queue control still reach the gates in time. The gates' test enable is ``scan_en``, so every file is clocked on every edge in the shift mode. A file's read data must hold while its read clock is stopped, because the head of the queue is taken from it between reads, and the memory that replaces the empty cell at chip assembly must do the same. The overflow-queue SRAMs in the slices have free clocks.
+
+The insertion delay below runs from each clock pin to the clock pins of the registers, midway between the early and the late arrival. It was measured flat on the release build (``release-2``), with the routed slice in each of the four instances and the flow's parasitics of both levels, one corner a session. The skew is the spread of the arrivals over the registers named.
 
 ============ ====== ================= ============== ============== =========
 Clock        Corner Registers         Insertion (ps) Mean (ps)      Skew (ps)
 ============ ====== ================= ============== ============== =========
-``clk``      SS     all, 37,313       416.0 to 458.1 433.8          42.1
-``clk``      SS     top alone, 9,169  417.6 to 452.2 440.1          34.6
-``clk``      SS     each slice, 7,036 416.0 to 458.1 423.7 to 444.5 21.3
-``clk``      FF     all, 37,313       243.9 to 285.0 261.1          41.1
-``clk``      FF     top alone, 9,169  243.9 to 268.4 257.9          24.4
-``clk``      FF     each slice, 7,036 246.5 to 285.0 252.7 to 275.2 16.0
-``ring_clk`` SS     all, 500          265.0 to 276.6 272.1          11.6
-``ring_clk`` FF     all, 500          158.4 to 172.7 164.1          14.3
+``clk``      SS     all, 37,832       422.5 to 478.1 442.0          55.6
+``clk``      SS     top alone, 9,688  422.5 to 478.1 443.3          55.6
+``clk``      SS     each slice, 7,036 428.0 to 462.1 435.7 to 448.5 21.3
+``clk``      FF     all, 37,832       253.0 to 284.1 266.6          31.1
+``clk``      FF     top alone, 9,688  253.0 to 284.1 264.9          31.1
+``clk``      FF     each slice, 7,036 255.7 to 284.1 261.9 to 274.3 16.0
+``ring_clk`` SS     all, 500          258.5 to 280.2 264.8          21.6
+``ring_clk`` FF     all, 500          160.3 to 174.7 165.3          14.4
 ============ ====== ================= ============== ============== =========
 
-The reports are ``lutx_top.clock_ss.txt`` and ``lutx_top.clock_ff.txt`` of the hand-off, with a row for each instance and for the macros. The repair stage puts one buffer ahead of each slice's clock pin, so that the slices' registers lie within the top's spread (Closure of the top, section Slices' clocks). Every register lies within 24.3 ps of the mean at SS and 23.9 ps at FF, inside the project's band of 37 ps. Sign-off, which times each level alone, reads a skew of 21.9 ps in the slice and 32.5 ps at the top (``release-1``).
+The reports are ``lutx_top.clock_ss.txt`` and ``lutx_top.clock_ff.txt`` of the hand-off, with a row for each instance and for the macros. Every register lies within 36.2 ps of the mean at SS and 17.6 ps at FF, inside the project's band of 37 ps. The repair stage puts one buffer ahead of each slice's clock pin, so that the slices' registers lie within the top's spread (Closure of the top, section Slices' clocks). The 32 clock pins of the register files arrive at 300.9 to 405.2 ps at SS and 175.7 to 235.1 ps at FF by the report of the repair stage, 37 to 141 ps ahead of the mean at SS. Sign-off, which times each level alone, reads a skew of 21.9 ps in the slice (``release-2``) and 34.3 ps at the top (``top-restructure-1``).
 
 The port budgets count from the mean clock arrival at the block's registers, which the constraints take from the register nearest that mean. A chip that times the block by its Liberty view gets the insertion delay in the arcs and needs no clock latency of its own for the block.
 
@@ -151,27 +166,27 @@ shift   1             1           10 ns        10 ns
 
 These are the only two modes of the constraints. A capture cycle with ``test_mode`` high is not a separate mode and is not timed.
 
-The block has 17 scan chains of muxed scan flops. The chains on ``clk`` pass through all four slices and take 571 to 576 of the top's own flops and 439 or 440 from each slice. The chain on ``ring_clk`` takes 104 flops of the top and 99 from each slice. The library's scan flop has an inverting output, so a chain's contents are inverted at some flops, and the order and polarity of every element are given by ``lutx_top.chains.tsv``. The column Inverted is 1 where a bit arrives at ``scan_out`` inverted. No chain holds a lockup latch, and a full load takes 2,335 shift cycles.
+The block has 17 scan chains of muxed scan flops, which run as the RTL wires them. Each chain enters at ``scan_in[i]``, passes through ``u_slice_0`` to ``u_slice_3`` from west to east and then through the top's own flops, and leaves at ``scan_out[i]``. The chains on ``clk`` take 439 or 440 flops from each slice and 605 or 606 of the top's own, and the chain on ``ring_clk`` takes 99 from each slice and 104 of the top's own. The library's scan flop has an inverting output, so a chain's contents are inverted at some flops, and the order and polarity of every element are given by ``lutx_top.chains.tsv``. The column Inverted is 1 where a bit arrives at ``scan_out`` inverted. No chain holds a lockup latch, and a full load takes 2,366 shift cycles.
 
 ===== ============ =============== ================ ===== ========
 Chain Clock        Input           Output           Flops Inverted
 ===== ============ =============== ================ ===== ========
-0     ``clk``      ``scan_in[0]``  ``scan_out[0]``  2,327 1
-1     ``clk``      ``scan_in[1]``  ``scan_out[1]``  2,333 1
-2     ``clk``      ``scan_in[2]``  ``scan_out[2]``  2,334 0
-3     ``clk``      ``scan_in[3]``  ``scan_out[3]``  2,332 0
-4     ``clk``      ``scan_in[4]``  ``scan_out[4]``  2,329 1
-5     ``clk``      ``scan_in[5]``  ``scan_out[5]``  2,334 0
-6     ``clk``      ``scan_in[6]``  ``scan_out[6]``  2,332 0
-7     ``clk``      ``scan_in[7]``  ``scan_out[7]``  2,335 1
-8     ``clk``      ``scan_in[8]``  ``scan_out[8]``  2,328 0
-9     ``clk``      ``scan_in[9]``  ``scan_out[9]``  2,332 0
-10    ``clk``      ``scan_in[10]`` ``scan_out[10]`` 2,334 0
-11    ``clk``      ``scan_in[11]`` ``scan_out[11]`` 2,333 1
-12    ``clk``      ``scan_in[12]`` ``scan_out[12]`` 2,328 0
-13    ``clk``      ``scan_in[13]`` ``scan_out[13]`` 2,334 0
-14    ``clk``      ``scan_in[14]`` ``scan_out[14]`` 2,333 1
-15    ``clk``      ``scan_in[15]`` ``scan_out[15]`` 2,335 1
+0     ``clk``      ``scan_in[0]``  ``scan_out[0]``  2,361 1
+1     ``clk``      ``scan_in[1]``  ``scan_out[1]``  2,366 0
+2     ``clk``      ``scan_in[2]``  ``scan_out[2]``  2,365 1
+3     ``clk``      ``scan_in[3]``  ``scan_out[3]``  2,366 0
+4     ``clk``      ``scan_in[4]``  ``scan_out[4]``  2,361 1
+5     ``clk``      ``scan_in[5]``  ``scan_out[5]``  2,366 0
+6     ``clk``      ``scan_in[6]``  ``scan_out[6]``  2,365 1
+7     ``clk``      ``scan_in[7]``  ``scan_out[7]``  2,366 0
+8     ``clk``      ``scan_in[8]``  ``scan_out[8]``  2,361 1
+9     ``clk``      ``scan_in[9]``  ``scan_out[9]``  2,366 0
+10    ``clk``      ``scan_in[10]`` ``scan_out[10]`` 2,365 1
+11    ``clk``      ``scan_in[11]`` ``scan_out[11]`` 2,366 0
+12    ``clk``      ``scan_in[12]`` ``scan_out[12]`` 2,361 1
+13    ``clk``      ``scan_in[13]`` ``scan_out[13]`` 2,366 0
+14    ``clk``      ``scan_in[14]`` ``scan_out[14]`` 2,365 1
+15    ``clk``      ``scan_in[15]`` ``scan_out[15]`` 2,366 0
 16    ``ring_clk`` ``scan_in[16]`` ``scan_out[16]`` 500   0
 ===== ============ =============== ================ ===== ========
 
@@ -218,9 +233,9 @@ Each input, the clocks included, is assumed to be driven by ``BUFx4_ASAP7_75t_L`
      - 4,000
      - 4,000
      - func, shift
-   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - ``scan_out[15:0]``
      - ``clk``
-     - 300
+     -
      - 300
      - func
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
@@ -228,13 +243,25 @@ Each input, the clocks included, is assumed to be driven by ``BUFx4_ASAP7_75t_L`
      - 4,000
      - 4,000
      - shift
-   * - ``scan_in[16]``, ``scan_out[16]``
+   * - ``scan_out[16]``
      - ``ring_clk``
-     - 4,000
+     -
      - 4,000
      - func, shift
+   * - ``scan_in[16]``
+     - ``ring_clk``
+     - 4,000
+     -
+     - shift
+   * - ``scan_in[15:0]``, ``scan_in[16]``
+     - ``clk``, ``ring_clk``
+     - hold only
+     -
+     - func
 
-``rst_n`` and ``ring_rst_n`` are bounded as described in the section Resets, and ``test_mode`` and ``scan_en`` are held constant. Between two blocks that both keep the ring budgets, 2.0 ns of the 10 ns period is left for the wire between them and for the skew of ``ring_clk``. The budgets of the register file, sequencer and ring ports are the specification's, and those of the scan ports are set in the sign-off configuration of the top.
+``rst_n`` and ``ring_rst_n`` are bounded as described in the section Resets, and ``test_mode`` and ``scan_en`` are held constant. Between two blocks that both keep the ring budgets, 2.0 ns of the 10 ns period is left for the wire between them and for the skew of ``ring_clk``. The budgets of the register file, sequencer and ring ports are the specification's, and those of the scan ports are set in the top's constraints.
+
+Every ``scan_in`` port drives only a scan input of ``u_slice_0``. In the functional mode the constraints take setup off the paths into and out of the slices' scan pins, because ``scan_en`` is low and no scan mux selects them, while the kit's scan flop and the slice's timing view would time them whatever ``scan_en`` holds. The chip must therefore meet only the minimum of 0 at ``scan_in`` in that mode. The constraints still give these ports their input delays of 300 ps and 4,000 ps there, and the budget table lists them, but no setup check reads them. Hold is checked on the scan paths in both modes, and setup in the shift mode.
 
 The budget table of each level (``LEVEL.budgets.tsv``) gives the same figures for a script, one row for each port, mode and clock, with the columns below. It is generated by ``scripts/budget_table.py`` from the level's constraints as the layout tool writes them out for each mode.
 
@@ -256,7 +283,7 @@ load_ff   load on an output
 Port budgets of the slice
 -------------------------
 
-The four slices share one set of port budgets, derived from the top floorplan in Budgets of lutx_slice and set in the sign-off configuration of the slice. ``lutx_slice.budgets.tsv`` lists them by port. Flat timing across both levels confirms them for every port group of every instance (``flat-timing-1``), and the chip needs them only for a flat analysis of its own.
+The four slices share one set of port budgets, derived from the top floorplan in Budgets of lutx_slice and set in the sign-off configuration of the slice. ``lutx_slice.budgets.tsv`` lists them by port. Flat timing across both levels confirms them for every port group of every instance (``top-scan-2``), and the chip needs them only for a flat analysis of its own. In the functional mode the scan groups are timed flat for hold alone, as they are at the top.
 
 ================================ ============ =========== =========== ===========
 Ports                            Clock        Input (ps)  Output (ps) Modes
@@ -274,7 +301,7 @@ Ports                            Clock        Input (ps)  Output (ps) Modes
 ``scan_out[16]``                 ``ring_clk``             0 to 4,000  func, shift
 ================================ ============ =========== =========== ===========
 
-``ring_rst_n`` is also bounded to 4,740 ps from the ring clock edge at the top into the slice's ``clk`` registers, and ``test_mode`` is held by case analysis in both modes, as is ``scan_en`` in the shift mode.
+``ring_rst_n`` is also bounded to 4,740 ps from the ring clock edge at the top into the slice's ``clk`` registers, and ``test_mode`` is held by case analysis in both modes, as is ``scan_en`` in the shift mode. The top's own constraints carry this bound only for flat timing, because at the top the slice is a timing view and the path ends at its pin.
 
 Throughput and latency
 ----------------------
@@ -336,7 +363,7 @@ TT     0.70 V, 25 C  ``lutx_top_tt.lib``, ``lutx_slice_tt.lib`` ``lutx_top.spef`
 FF     0.77 V, 0 C   ``lutx_top_ff.lib``, ``lutx_slice_ff.lib`` ``lutx_top.spef``, ``lutx_slice.spef``
 ====== ============= ========================================== ======================================
 
-The kit has one set of extraction rules, so each level has one SPEF, which serves every corner. The SPEF files come from the flow's extraction, not from that of sign-off. A flat analysis links ``lutx_slice.v`` in each of the four instances and reads ``lutx_slice.spef`` once for each instance beside ``lutx_top.spef``, as in Project checks, section Flat timing.
+The kit has one set of extraction rules, so each level has one SPEF, which serves every corner. The SPEF files come from the flow's extraction, not from that of sign-off. A flat analysis links ``lutx_slice.v`` in each of the four instances and reads ``lutx_slice.spef`` once for each instance beside ``lutx_top.spef``, as in Project checks, section Flat timing. Flat, the slices' pins are hierarchical and end no path, so the top's exceptions at those pins must be applied through them instead, together with the ring reset bound of each slice. The project's flat timing reads them from ``lutx_top.flat.sdc``.
 
 The constraints of each mode are written out by the layout tool from the routed database of the level and its SPEF. The sources count the port budgets from a register near the mean clock arrival, which they find through the clock arrival procedures of the sign-off installation (``at_mean_arrival``). In the written files that register is a plain ``-reference_pin``, so they can be read anywhere. Times are in ps and capacitances in fF, the units of the kit's libraries.
 
@@ -348,7 +375,7 @@ The outline, the signal pins and the places of the slices and memories are froze
 Open items
 ----------
 
-The items below are open at this hand-off. Each has a row in ``signoff/pending`` with its figure, and the hand-off note copies that file as it stands at the commit of the hand-off. A chip team should read both with each new hand-off. The design is not signed off.
+``signoff/pending`` holds no row, so no item of sign-off is open at either level, and the hand-off note copies that file as it stands at the commit of the hand-off. The slice's whole run of ``release-2`` passed all 27 of its checks. The items below are open in the project's own checks and in the plan. A chip team should read them with each new hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -357,12 +384,12 @@ The items below are open at this hand-off. Each has a row in ``signoff/pending``
    * - Item
      - Figure and cause
      - Effect on the chip
-   * - ``lutx_slice:power:*``, ``lutx_slice:ir:*``, ``lutx_top:power:*``, ``lutx_top:ir:*``
-     - The sign-off command refuses a macro power figure at or below zero, and the locked figures, which count the specification's 1.5 mW and 3.0 mW per macro, are negative, so sign-off's power and drop checks can't run at either level (a fault of the command). The project's own drop check stands in and passes at both levels (section Power).
-     - the drop shares are met by the own check alone
-   * - ``lutx_top:equiv:macros``, ``lutx_top:rtl:macros``
-     - 66 of 5,532 inputs of the slices differ from the synthesized netlist and the RTL. They are the slices' ``scan_in`` pins, which the stitching by location drives from the top's flops. Three ways of keeping them as the RTL wires them failed (Closure of the top). The project's own proof shows the routed top equal to the RTL with ``scan_en`` low.
-     - none in the functional mode, and the scan order is given by ``lutx_top.chains.tsv``
-   * - ``lutx_top:exceptions:paths``
-     - The bound on the ring reset through the slices' ``ring_rst_n`` serves flat timing and matches no path at the top, where the slice is a timing view. Each way of moving it changes the synthesized netlist, and no new netlist has routed clean.
-     - none
+   * - tracks at the cuts of the strip
+     - The plan keeps the wires that cross every vertical cut of the strip at or below 70% of the tracks left on each layer. The bank pin edges do not meet it. At the west edge of register file 8, 1,793 nets cross, 95% of the M2, 69% of the M4 and 71% of the M6 tracks that are left, 75% of all three, and 26 of the 93 cuts exceed 70% on some layer (``top-restructure-1``, placed top stitched by location). There the files block M2 and M4, and the T1 bits bound for the far crossbar half meet each bank's own wires to its pins. The centre and the slice boundaries stay under 70%. The routed top of ``release-2`` has no router marker after mending.
+     - none at the pins, but a change of the top's logic near the queue row has less routing margin than the plan allows
+   * - ``scan_out`` in the equivalence proofs
+     - The RTL drives ``scan_out`` from ``u_slice_3`` and the layout from the last of the top's own flops in each chain, so both proofs leave these ports out (``top-scan-2``). The scan shift check holds every chain to ``lutx_top.chains.tsv`` instead.
+     - test patterns must follow ``lutx_top.chains.tsv``, which adds the top's own flops after the slices
+   * - scan capture
+     - A capture cycle with ``test_mode`` high is neither timed nor simulated (section Test).
+     - the chip's test patterns need their own check of capture
