@@ -127,5 +127,5 @@ Clocking
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit d54da6f, the last commit that changed ``rtl/`` or ``models/``. The pin assignment, the outline and the macro places of both levels were saved at freeze in ``freeze/lutx_slice.floorplan.tsv`` and ``freeze/lutx_top.floorplan.tsv``. ``make freeze-snapshot`` wrote them from the routed DEFs of a clean build, and ``make freeze-check``, which CI runs, holds every later layout to them. After freeze an RTL change needs a reason from a report, a review finding or a failing test, given in a run record, and a change of the tables needs the same.
+The RTL is frozen as it stands at commit d54da6f, the last commit that changed ``rtl/`` or ``models/``. The pin assignment, the outline and the macro places of both levels were saved at freeze in ``freeze/lutx_slice.floorplan.tsv`` and ``freeze/lutx_top.floorplan.tsv``. ``make freeze-snapshot`` wrote them from the routed DEFs of a clean build, and ``make freeze-check``, which CI runs, holds every later layout to them. After freeze an RTL change needs a reason from a report, a review finding or a failing test, given in a run record, and a change of the tables needs the same. The restructure of the operand queue after release 1.0 renamed the sixteen register files from ``g_ram[i].u_ram.u_macro`` to ``g_bank[i].u_bank.u_ram.u_macro``, so the top's table was written again from the release build. Its 16 macro rows changed their names only, and every place, orientation, pin and the outline are as frozen.
 
