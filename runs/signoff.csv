@@ -13,6 +13,7 @@ lutx_slice,exceptions,7
 lutx_slice,hold_slack_ns,0.010516
 lutx_slice,max_delays_ns,5.48
 lutx_slice,period_ns,0.74
+lutx_slice,power_mw,56.0547
 lutx_slice,setup_slack_ns,0.010515
 lutx_slice,synth_cells,33813
 lutx_slice,timed_endpoints,40535
@@ -21,18 +22,19 @@ lutx_top,bench_cycles,1827
 lutx_top,bench_lanes_per_slice,32
 lutx_top,bench_refused_grant_blocked_cycles,5
 lutx_top,bench_refused_grant_idle_cycles,4
+lutx_top,bench_refused_grant_queued_beats,5
 lutx_top,bench_result_bits_per_cycle,4096
-lutx_top,cell_area_um2,6416.48
+lutx_top,cell_area_um2,6817.7
 lutx_top,core_area_um2,31819.4
 lutx_top,die_area_um2,126825
-lutx_top,excepted_endpoints,248
-lutx_top,exceptions,11
-lutx_top,hold_slack_ns,0.011382
-lutx_top,max_delays_ns,5.48
+lutx_top,excepted_endpoints,384
+lutx_top,exceptions,12
+lutx_top,hold_slack_ns,0.01279
+lutx_top,max_delays_ns,0.74
 lutx_top,period_ns,0.74
-lutx_top,power_mw,418.545
+lutx_top,power_mw,304.372
 lutx_top,result_bits_per_lane_cycle,128
-lutx_top,setup_slack_ns,0.020542
-lutx_top,synth_cells,22668
-lutx_top,timed_endpoints,54424
-lutx_top,wire_length_um,1.07267e+06
+lutx_top,setup_slack_ns,0.02927
+lutx_top,synth_cells,23707
+lutx_top,timed_endpoints,56487
+lutx_top,wire_length_um,1.03101e+06
