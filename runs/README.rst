@@ -41,12 +41,16 @@ top, 8f24810                  route         +35.5       0        +7.5 FF   0    
 `release-1`_, top ce96637     sign-off      +19.6 ext.  0        +11.4 FF  0          0       95,171
 `top-restructure-1`_, 09bf272 placement     -18.9       -72.3    +28.4     0 gcells   not run 94,294
 `top-restructure-1`_, 09bf272 route         +9.5        0        +13.3 FF  0          0       95,797
-`top-restructure-1`_, 09bf272 sign-off      passes      0        passes    0          0       95,797
+`top-restructure-1`_, 09bf272 sign-off      +13.6 ext.  0        +12.9 FF  0          0       95,797
 `top-restructure-1`_, cc70653 placement     n/a         n/a      n/a       0 gcells   not run 94,294
 `top-restructure-1`_, 460573a route         +16.5       0        +13.0 FF  0          0       95,421
 `top-scan-2`_, d3b3ec8        repair        +11.6 ext.  0        +11.6 FF  0          0       95,171
 `top-scan-2`_, first RTL      repair        +20.6 ext.  0        +12.1 FF  0          0       n/a
 `top-scan-2`_, 2143246        repair        +17.7 ext.  0        +13.0 FF  0          0       95,630
+`release-2`_, ab0d955 slice   sign-off      +10.5 ext.  0        +10.5 FF  0          0       13,058
+`release-2`_, ab0d955 top     placement     +35.1       0        +26.5     0 gcells   not run 94,294
+`release-2`_, ab0d955 top     route         +17.7       0        +13.0 FF  0          0       95,672
+`release-2`_, ab0d955 top     sign-off      +29.3 ext.  0        +12.8 FF  0          0       95,672
 ============================= ============= =========== ======== ========= ========== ======= ==========
 
 The ``top-scan-2`` rows are the top of commit d3b3ec8 as committed, the top stitched in the scan order of the RTL on the RTL of d3b3ec8, and the same stitching at commit 2143246 on the restructured RTL, each timed by the flow at SS on extracted wires after the repair stage.
@@ -72,4 +76,5 @@ The slice rows from e4229c3 come from that commit's flow run from a clean checko
 .. _flat-timing-1: flat-timing-1.rst
 .. _top-closure-1: top-closure-1.rst
 .. _release-1: release-1.rst
+.. _release-2: release-2.rst
 .. _top-scan-2: top-scan-2.rst
