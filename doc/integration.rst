@@ -3,7 +3,7 @@ Integration of lutx_top
 
 ``lutx_top`` is a hardened block of 477.36 by 265.68 um in ASAP7 that serves one matrix unit of the chip. It contains four instances of the partition ``lutx_slice`` (``u_slice_0`` to ``u_slice_3`` from west to east), sixteen ``fakeregfile_64x64`` macros in the strip above the slices and four ``fakeram7_64x256`` macros in each slice. It runs ``clk`` at 740 ps and the control ring at 10 ns. The register file lies to its north, the sequencer to its west, and the control ring passes through it from the neighbour on the west to the neighbour on the east. The behaviour at the ports is specified in the Interface of lutx_top, and the floorplan and clocking are derived in the Implementation plan of Dziggetai-LUTX.
 
-The items that are still open are listed at the end of this document.
+Both levels are signed off: the release run (``release-2``) gave SIGNOFF PASS for the slice and for the top, and every own check passed. The items that are still open lie outside sign-off and are listed at the end of this document.
 
 Placement
 ---------
@@ -84,14 +84,14 @@ The chip's bump map is not known to the block. The drop analysis of the top ther
 
 The static drop allowed is 3% of the supply per rail. The two levels add, so the limit is shared between them. The figures below are sign-off's, from its static analysis of each routed level with the power of every instance on the workload run.
 
-================================================= ===== ============================== =====================
-Part of the rail                                  Share Sign-off                       Run
-================================================= ===== ============================== =====================
-bumps to the slice pins and the top's cells       2.0%  1.54% on VDD, 1.47% on VSS     ``top-restructure-1``
-inside each slice                                 1.0%  0.575% on VDD, 0.584% on VSS   ``release-2``
-================================================= ===== ============================== =====================
+================================================= ===== =============================== =====================
+Part of the rail                                  Share Sign-off                        Run
+================================================= ===== =============================== =====================
+bumps to the slice pins and the top's cells       2.0%  1.538% on VDD, 1.475% on VSS ``release-2``
+inside each slice                                 1.0%  0.575% on VDD, 0.584% on VSS    ``release-2``
+================================================= ===== =============================== =====================
 
-Sign-off counts each macro at its Liberty power, the energy of its clock pins at the workload's activity, and adds the specification's figure to it (1.5 mW for each register file and 3.0 mW for each overflow-queue SRAM). Each slice draws 56.05 mW, and the top draws 306.0 mW with its four slices. At the top the worst node on ``VDD`` lies at the supply pins of ``u_slice_2`` (10.8 mV) and on ``VSS`` at those of ``u_slice_1`` (10.3 mV). Inside the slice, which is fed at its 36 M6 supply pins of each rail, the worst nodes are input buffers beside its pin row (4.03 mV on ``VDD`` and 4.08 mV on ``VSS``). The top's figures come from the whole sign-off of the same RTL with the top's flops stitched by location (``top-restructure-1``).
+Sign-off counts each macro at its Liberty power, the energy of its clock pins at the workload's activity, and adds the specification's figure to it (1.5 mW for each register file and 3.0 mW for each overflow-queue SRAM). Each slice draws 56.05 mW, and the top draws 304.4 mW with its four slices (``release-2``). At the top the worst node on ``VDD`` lies at the supply pins of ``u_slice_2`` (10.8 mV) and on ``VSS`` at those of ``u_slice_1`` (10.3 mV). Inside the slice, which is fed at its 36 M6 supply pins of each rail, the worst nodes are input buffers beside its pin row (4.03 mV on ``VDD`` and 4.08 mV on ``VSS``). The top's figures come from the whole sign-off of the same RTL with the top's flops stitched by location (``top-restructure-1``).
 
 The register files' clocks are gated by their enables (section Clocks). Sign-off's figures for the sixteen files with free clocks, on the layout of release 1.0, and with gated clocks, on the restructured top, are both from ``top-restructure-1``:
 
@@ -375,7 +375,7 @@ The outline, the signal pins and the places of the slices and memories are froze
 Open items
 ----------
 
-``signoff/pending`` holds no row, so no item of sign-off is open at either level, and the hand-off note copies that file as it stands at the commit of the hand-off. The slice's whole run of ``release-2`` passed all 27 of its checks. The items below are open in the project's own checks and in the plan. A chip team should read them with each new hand-off.
+``signoff/pending`` holds no row, so no item of sign-off is open at either level, and the hand-off note copies that file as it stands at the commit of the hand-off. The whole runs of ``release-2`` passed all 27 of the slice's checks and all 28 of the top's. The items below are open in the project's own checks and in the plan. A chip team should read them with each new hand-off.
 
 .. list-table::
    :header-rows: 1
