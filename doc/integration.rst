@@ -87,7 +87,7 @@ The static drop allowed is 3% of the supply per rail. The two levels add, so the
 ================================================= ===== =============================== =====================
 Part of the rail                                  Share Sign-off                        Run
 ================================================= ===== =============================== =====================
-bumps to the slice pins and the top's cells       2.0%  1.538% on VDD, 1.475% on VSS ``release-2``
+bumps to the slice pins and the top's cells       2.0%  1.538% on VDD, 1.475% on VSS    ``release-2``
 inside each slice                                 1.0%  0.575% on VDD, 0.584% on VSS    ``release-2``
 ================================================= ===== =============================== =====================
 
