@@ -34,7 +34,7 @@ Every figure comes from the release run (`runs/release-2.rst`): one `make signof
 
 Release 1.1 is commit ab0d955 with the documents and records of the commits after it. Since release 1.0 the operand queue is sixteen banks, each with its part of T1 beside its register file, the crossbar is split into two halves over their slices, each register file's clocks are gated by its enables, the scan chains run through the slices as the RTL wires them, and the top's synthesis reads its constraints without the lines that only the layout or flat timing can match. Pins and outlines are as frozen. Its views for chip integration come from `make handoff` (`doc/integration.rst`), rebuilt from the same commit.
 
-Two rules of the plan are not met, and neither is a sign-off item. At 23 of 93 cuts of the strip, all through the bank pin edges, the wires of the release layout take more than 70% of the tracks that are left on M2 (up to 96%), and at bank 7's east edge also on M4 (72%) and in all (74%), though the trial router foretells 18% of release 1.0's first-pass markers and every route closed with no marker. The T1 to T2 hop has 22.5% of its wire on M2, where the plan asks for M4 and M6, because the layout tool takes no layer range for single nets (plan, section Floorplan). The register files and the overflow-queue SRAMs have typical-only views, so timing through them and their power are estimates.
+Two rules of the plan are not met, and neither is a sign-off item. At 23 of 93 cuts of the strip, all through the row of register files, the wires of the release layout take more than 70% of the tracks that are left on M2 (up to 96%), and at bank 7's east edge also on M4 (72%) and in all (74%), though the trial router foretells 18% of release 1.0's first-pass markers and every route closed with no marker. The T1 to T2 hop has 22.5% of its wire on M2, where the plan asks for M4 and M6, because the layout tool takes no layer range for single nets (plan, section Floorplan). The register files and the overflow-queue SRAMs have typical-only views, so timing through them and their power are estimates.
 
 ## Documents
 
