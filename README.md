@@ -58,4 +58,4 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenR
     make handoff                                    # views for chip integration in build/handoff
     make ci                                         # the test command that CI runs
 
-`make signoff` rebuilds both levels to GDS, runs the whole sign-off of the slice and then of the top, each recording its figures in `runs/signoff.csv`, runs every own check and self-test (scan shift through every chain, four-state runs, flat timing with the port table, SLVT share, floorplan, clock spread and freeze tables), and ends with one table of verdicts in `build/signoff_results/summary.txt`. It took about three hours at six threads in the release run, while other runs shared the machine, and writes each whole run's figures without comparing them, so its record checks are not applicable and `signoff run --release` compares them afterwards. `make ci` runs the function checks of both levels beside the flow through both routed levels, the early and layout checks, the floorplan, freeze, bump, chain, slack and router gates against `signoff/pending`, and the equivalence proofs of both routed levels, in one make graph at `-j 8`, in about 35 minutes.
+`make signoff` rebuilds both levels to GDS, runs the whole sign-off of the slice and then of the top, each recording its figures in `runs/signoff.csv`, runs every own check and self-test (scan shift through every chain, four-state runs, flat timing with the port table, SLVT share, floorplan, clock spread and freeze tables), and ends with one table of verdicts in `build/signoff_results/summary.txt`. It took about three hours at six threads in the release run, while other runs shared the machine, and writes each whole run's figures without comparing them, so its record checks are not applicable and `signoff run --release` compares them afterwards. `make ci` runs the function checks of both levels beside the flow through both routed levels, the early and layout checks, the floorplan, freeze, bump, chain, slack and router gates against `signoff/pending`, and the equivalence proofs of both routed levels, in one make graph at `-j 8`. It passed from a clean clone of commit 648a112 in 44 minutes while a release run shared the machine.
