@@ -67,6 +67,11 @@ Every own check and self-test passed, and the summary of ``make signoff`` reads 
 
 Flat timing of both routed levels at SS and FF in both modes, with the port table, gave a worst setup slack of +10.3 ps at SS (inside the slices) and +19.9 ps in the top, and a worst hold slack of +10.6 ps at FF, with no port group that passes alone and fails flat. The flat clock report gave a spread of 55.6 ps over all 37,832 registers at SS, every register within 36.2 ps of the mean (band 37 ps), and 31.1 ps at FF. The register files' clock pins arrive between 300.9 and 388.1 ps at SS, against a mean of 443.3 ps at the top's registers, because their gates hang on the tree at 0.7 of the registers' latency. The SLVT share is 5.9% in the slice and 1.2% in the top.
 
+CI
+--
+
+The test command of the README (``.ci/run``, which runs ``make ci``) passed from a clean clone of commit 648a112 with an empty ``HOME`` in 43.5 minutes, while the top's release run shared the machine. Later commits change only documents and records. An earlier rehearsal of ab0d955 failed only on the freeze check, whose table still named the register files as before the restructure, and commit 523ec91 mended it.
+
 Hand-off
 --------
 
