@@ -3,7 +3,7 @@ Integration of lutx_top
 
 ``lutx_top`` is a hardened block of 477.36 by 265.68 um in ASAP7 that serves one matrix unit of the chip. It contains four instances of the partition ``lutx_slice`` (``u_slice_0`` to ``u_slice_3`` from west to east), sixteen ``fakeregfile_64x64`` macros in the strip above the slices and four ``fakeram7_64x256`` macros in each slice. It runs ``clk`` at 740 ps and the control ring at 10 ns. The register file lies to its north, the sequencer to its west, and the control ring passes through it from the neighbour on the west to the neighbour on the east. The behaviour at the ports is specified in the Interface of lutx_top, and the floorplan and clocking are derived in the Implementation plan of Dziggetai-LUTX.
 
-Both levels are signed off: the release run (``release-2``) gave SIGNOFF PASS for the slice and for the top, and every own check passed. The items that are still open lie outside sign-off and are listed at the end of this document.
+Both levels are signed off: the release run (``release-2``) gave SIGNOFF PASS for the slice and for the top, also under the release bars, and every own check passed. The items that are still open lie outside sign-off and are listed at the end of this document.
 
 Placement
 ---------

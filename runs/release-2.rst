@@ -12,10 +12,10 @@ Runs
 Level       make signoff                          signoff run --release
 =========== ===================================== ===========================================
 lutx_slice  SIGNOFF PASS, 27 passed               SIGNOFF PASS, 28 passed
-lutx_top    SIGNOFF PASS, 28 passed               running, see below
+lutx_top    SIGNOFF PASS, 28 passed               SIGNOFF PASS, 29 passed
 =========== ===================================== ===========================================
 
-The top's release run had not finished when this record was first written, and its verdict follows in the section Release run of the top. ``lock`` is not applicable in a clean checkout, where the locked limits that it compares with are not present. The limits in ``signoff/`` are the locked ones, copied unchanged (commit d3b3ec8).
+The release runs add the record check, which compared every figure with those that the whole runs had written (22 of 22 at the top). ``lock`` is not applicable in a clean checkout, where the locked limits that it compares with are not present. The limits in ``signoff/`` are the locked ones, copied unchanged (commit d3b3ec8).
 
 Figures
 -------

@@ -4,7 +4,7 @@ Dziggetai-LUTX is the table-lookup vector expansion pipe of a server CPU's matri
 
 ![Routed lutx_top: the strip's wires on M2, M4 and M6 above the four slices, with the sixteen register files in two rows of eight at the top](runs/lutx_top_routed.png)
 
-**Signed off at both levels.** One `make signoff` from a clean checkout gave SIGNOFF PASS for the slice (27 checks) and for the top (28 checks), and every own check and self-test passed (24 items, summary PASS). `signoff run --release` gave SIGNOFF PASS for the slice (28 checks); the top's release run was still running when these figures were written, and `runs/release-2.rst` gives its verdict. `signoff/pending` is empty. Pins and outlines are as frozen at RTL freeze.
+**Signed off at both levels.** One `make signoff` from a clean checkout gave SIGNOFF PASS for the slice (27 checks) and for the top (28 checks), and every own check and self-test passed (24 items, summary PASS). `signoff run --release` on the same build then gave SIGNOFF PASS for the slice (28 checks) and for the top (29 checks). `signoff/pending` is empty. Pins and outlines are as frozen at RTL freeze.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
