@@ -29,7 +29,7 @@ estimate_parasitics -placement
 report_top cts_tree
 
 # repair at both corners
-repair_design -case_ports
+repair_design_with_case_ports
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement

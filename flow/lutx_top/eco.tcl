@@ -2,13 +2,15 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] corners.tcl]
 set base [file join $::env(STAGE_DIR) eco]
 set route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+source [file join [file dirname [info script]] route_settings.tcl]
+strip_route_settings $block
 
 # markers left by the route stage
 # The detailed route of the whole top can end with markers that the mending step leaves, and
 # extraction refuses a layout with shorts, so the router works on them again first.
 remove_fillers
 detailed_route -output_drc ${base}_routed_drc.rpt {*}$route_args
-puts "markers left on the routed top: [finish_route]"
+puts "markers left on the routed top: [mend_route]"
 
 # timing on the routed wires
 load_extraction ${base}_routed.spef
@@ -41,15 +43,15 @@ repair_limits
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc ${base}_drc.rpt {*}$route_args
-puts "markers left after mending: [finish_route]"
-detailed_route -check_only -output_drc ${base}_drc.rpt
+puts "markers left after mending: [mend_route]"
+check_route ${base}_drc.rpt
 puts "antenna violations: [check_antennas -report_file ${base}_antenna.txt]"
 
 # fill again
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
-puts "wiring faults: [check_wiring]"
+puts "wiring faults: [wiring_faults]"
 
 source [file join [file dirname [info script]] chains.tcl]
 puts "scan stages in order: [check_chains [file join $::env(STAGE_DIR) chains.tsv]]"
@@ -58,6 +60,6 @@ puts "scan stages in order: [check_chains [file join $::env(STAGE_DIR) chains.ts
 write_stage
 write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} [file rootname $::env(OUTPUT_DB)].v
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file rootname $::env(OUTPUT_DB)].spef
 report_top eco

@@ -281,7 +281,7 @@ foreach group [$block getGroups] {
 }
 
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_ports
 repair_timing -setup
 
 detailed_placement
@@ -332,7 +332,8 @@ write_stage
 # A trial global route on the top's layers shows where the strip is short of tracks. It runs
 # after the database is written, so that the next stage starts without its routes. The router
 # writes its report only where it finds crowding.
-set_routing_layers -signal M2-M7 -clock M4-M7
+source [file join [file dirname [info script]] route_settings.tcl]
+strip_route_settings $block
 file delete $stage_dir/place_congestion.rpt
 global_route -allow_congestion -congestion_iterations 30 \
     -congestion_report_file $stage_dir/place_congestion.rpt

@@ -1,6 +1,8 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] corners.tcl]
 set base [file join $::env(STAGE_DIR) route]
+source [file join [file dirname [info script]] route_settings.tcl]
+strip_route_settings $block
 
 # global route, which writes its report only where it finds crowding
 file delete ${base}_congestion.rpt
@@ -10,7 +12,7 @@ report_top route_global
 
 # repair on global routes
 global_route -start_incremental
-repair_design -case_ports
+repair_design_with_case_ports
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
@@ -23,11 +25,11 @@ write_db ${base}_global.odb
 # detailed route
 # M1 is left to the cells' own pins, because router wire on M1 beside a cell's V0 breaks the
 # deck's rule that V0 and M1 have the same width. The router can leave a net closed in a ring
-# of wire, which the wiring check counts as a fault, and finish_route opens it.
+# of wire, which the wiring check counts as a fault, and the mending step opens it.
 set route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 detailed_route -output_drc ${base}_drc.rpt {*}$route_args
-puts "markers left after mending: [finish_route]"
-detailed_route -check_only -output_drc ${base}_drc.rpt
+puts "markers left after mending: [mend_route]"
+check_route ${base}_drc.rpt
 puts "antenna violations: [check_antennas -report_file ${base}_antenna.txt]"
 write_db ${base}_detailed.odb
 
@@ -35,7 +37,7 @@ write_db ${base}_detailed.odb
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
-puts "wiring faults: [check_wiring]"
+puts "wiring faults: [wiring_faults]"
 
 # every chain still runs as stitched, through the repairs' buffers
 source [file join [file dirname [info script]] chains.tcl]
@@ -45,6 +47,6 @@ puts "scan stages in order: [check_chains [file join $::env(STAGE_DIR) chains.ts
 write_stage
 write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} [file rootname $::env(OUTPUT_DB)].v
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file rootname $::env(OUTPUT_DB)].spef
 report_top route

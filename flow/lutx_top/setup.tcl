@@ -25,14 +25,9 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 set_dont_use $::env(DONT_USE)
 
-# Sign-off judges slew, load and fanout by the libraries and has no noise analysis. Left on, the
-# noise cures sharpened every net into or over a slice and put some 30,000 buffers into the
-# strip on global routes, which then no longer routed.
-set_signoff_parts -noise_cures 0
-
-# Every port keeps its buffer, which sign-off asks for. Setup repair took out the buffer of
-# rf_opd_valid, on the worst path of the top, when it was left free to.
-set_opt_config -keep_port_buffers 1
+# the layout tool's own settings: no noise cures, and every port keeps its buffer (tools/)
+source $::env(LAYOUT_TOOL)
+layout_tool_settings
 
 source flow/common/reports.tcl
 

@@ -12,6 +12,8 @@ TOP_SYNTH_SDC := constraints/lutx_top.func_base.sdc
 TOP_SYNTH_SDC_PARTS := constraints/lutx_top.common.sdc $(TOP_SYNTH_SDC)
 TOP_SDC_PARTS := $(TOP_SYNTH_SDC_PARTS) $(TOP_SDC) constraints/lutx_top.shift.sdc
 TOP_FLOW := flow/lutx_top
+# routing layers, the hop's layer range and the capacity cuts of every route of the top
+TOP_ROUTE_SETTINGS := $(TOP_FLOW)/route_settings.tcl $(TOP_FLOW)/hop_nets.tcl
 
 # the slice enters as its abstract and its slow timing view
 SLICE_LEF ?= $(SLICE)/views/lutx_slice.lef
@@ -56,7 +58,7 @@ $(TOP)/%.odb: export STAGE_DIR := $(TOP)
 $(TOP)/%.odb: export SLOW_LIBS := $(TOP_LIBS)
 $(TOP)/%.odb: export LEF_FILES := $(TOP_LEFS)
 
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(COMMON_FLOW) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl \
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(COMMON_FLOW) $(LAYOUT_TOOL) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl \
     $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl $(TOP_SDC_PARTS) FORCE
 	$(call stamp,$(PNR_VERSION) dont_use=$(PNR_DONT_USE))
 
@@ -64,14 +66,14 @@ $(TOP)/floorplan.odb $(TOP)/floorplan.def &: $(TOP)/floorplan.stamp
 	NETLIST=$(TOP)/synth.v OUTPUT_DB=$(TOP)/floorplan.odb \
 	    $(call PNR_RUN,$(TOP_FLOW)/floorplan.tcl,$(TOP)/floorplan.log)
 
-$(TOP)/scan.stamp: $(TOP)/floorplan.odb $(COMMON_FLOW) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl FORCE
+$(TOP)/scan.stamp: $(TOP)/floorplan.odb $(COMMON_FLOW) $(LAYOUT_TOOL) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 
 $(TOP)/scan.odb $(TOP)/scan.def &: $(TOP)/scan.stamp
 	INPUT_DB=$(TOP)/floorplan.odb OUTPUT_DB=$(TOP)/scan.odb \
 	    $(call PNR_RUN,$(TOP_FLOW)/scan.tcl,$(TOP)/scan.log)
 
-$(TOP)/place.stamp: $(TOP)/scan.odb $(COMMON_FLOW) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(TOP_SDC_PARTS) FORCE
+$(TOP)/place.stamp: $(TOP)/scan.odb $(COMMON_FLOW) $(LAYOUT_TOOL) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(TOP_ROUTE_SETTINGS) $(TOP_SDC_PARTS) FORCE
 	$(call stamp,$(PNR_VERSION) dont_use=$(PNR_DONT_USE))
 
 $(TOP)/place.odb $(TOP)/place.def &: $(TOP)/place.stamp
@@ -99,7 +101,7 @@ top-distances: $(TOP)/place.def
 .PHONY: top-cuts
 CUTS_STAGE ?= place
 
-$(TOP)/$(CUTS_STAGE).guides: $(TOP)/$(CUTS_STAGE).odb scripts/strip_guides.tcl $(TOP_FLOW)/setup.tcl
+$(TOP)/$(CUTS_STAGE).guides: $(TOP)/$(CUTS_STAGE).odb scripts/strip_guides.tcl $(TOP_ROUTE_SETTINGS) $(LAYOUT_TOOL) $(TOP_FLOW)/setup.tcl
 	INPUT_DB=$< GUIDES=$@ SDC_FILE=$(TOP_SDC) SLOW_LIBS="$(TOP_LIBS)" DONT_USE="$(PNR_DONT_USE)" \
 	    $(call PNR_RUN,scripts/strip_guides.tcl,$(TOP)/$(CUTS_STAGE)_guides.log)
 
@@ -117,7 +119,7 @@ top-early: $(TOP)/place.def
 SLICE_FAST_LIB ?= $(SLICE)/views/lutx_slice_ff.lib
 SLICE_CHAINS ?= $(SLICE)/chains.tsv
 TOP_FAST_LIBS := $(FAST_LIBS) $(SLICE_FAST_LIB)
-TOP_CLOSING_FLOW := $(COMMON_FLOW) flow/common/closing.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/reports.tcl
+TOP_CLOSING_FLOW := $(COMMON_FLOW) $(LAYOUT_TOOL) flow/common/closing.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/reports.tcl
 
 top-stitch: $(TOP)/stitch.odb
 top-cts: $(TOP)/cts.odb
@@ -128,7 +130,7 @@ $(TOP)/%.odb: export FAST_LIBS := $(TOP_FAST_LIBS)
 $(TOP)/%.odb: export SHIFT_SDC_FILE := constraints/lutx_top.shift.sdc
 
 # scan chains by location, through the slices' own chains, with the order and inversion in chains.tsv
-$(TOP)/stitch.stamp: $(TOP)/place.odb $(COMMON_FLOW) flow/common/stitch.tcl $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stitch.tcl \
+$(TOP)/stitch.stamp: $(TOP)/place.odb $(COMMON_FLOW) $(LAYOUT_TOOL) flow/common/stitch.tcl $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stitch.tcl \
     $(SLICE_CHAINS) $(TOP_SDC_PARTS) FORCE
 	$(call stamp,$(PNR_VERSION) dont_use=$(PNR_DONT_USE))
 
@@ -146,7 +148,7 @@ $(TOP)/cts.odb $(TOP)/cts.def &: $(TOP)/cts.stamp
 	@cat $(TOP)/cts_summary.txt
 
 # global and detailed route, fill, and timing on extracted wires
-$(TOP)/route.stamp: $(TOP)/cts.odb $(TOP)/chains.tsv $(TOP_CLOSING_FLOW) $(TOP_FLOW)/route.tcl $(TOP_FLOW)/chains.tcl \
+$(TOP)/route.stamp: $(TOP)/cts.odb $(TOP)/chains.tsv $(TOP_CLOSING_FLOW) $(TOP_FLOW)/route.tcl $(TOP_ROUTE_SETTINGS) $(TOP_FLOW)/chains.tcl \
     $(TOP_SDC_PARTS) $(TOP_FAST_LIBS) FORCE
 	$(call stamp,$(PNR_VERSION) dont_use=$(PNR_DONT_USE))
 
@@ -156,7 +158,7 @@ $(TOP)/routed.odb $(TOP)/routed.def $(TOP)/routed.v $(TOP)/routed.spef &: $(TOP)
 	@cat $(TOP)/route_summary.txt
 
 # the slices' clocks brought up to the top's, and repair of the last misses on the extracted wires of the routed top
-$(TOP)/eco.stamp: $(TOP)/routed.odb $(TOP)/chains.tsv $(TOP_CLOSING_FLOW) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/slice_clocks.tcl \
+$(TOP)/eco.stamp: $(TOP)/routed.odb $(TOP)/chains.tsv $(TOP_CLOSING_FLOW) $(TOP_FLOW)/eco.tcl $(TOP_ROUTE_SETTINGS) $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/slice_clocks.tcl \
     $(TOP_SDC_PARTS) $(TOP_FAST_LIBS) FORCE
 	$(call stamp,$(PNR_VERSION) dont_use=$(PNR_DONT_USE))
 
