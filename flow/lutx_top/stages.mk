@@ -109,6 +109,11 @@ top-cuts: $(TOP)/$(CUTS_STAGE).def $(TOP)/$(CUTS_STAGE).guides scripts/strip_cut
 	$(PYTHON) scripts/strip_cuts.py $(TOP)/$(CUTS_STAGE).def $(TOP)/$(CUTS_STAGE).guides --lef $(TOP_LEFS) \
 	    --text $(TOP)/strip_cuts.txt --rst $(TOP)/strip_cuts.rst
 
+# the routed T1 to T2 hop's wire by layer
+.PHONY: top-hop-layers
+top-hop-layers: $(TOP)/final.def scripts/hop_layers.py
+	$(PYTHON) scripts/hop_layers.py $(TOP)/final.def
+
 # constraints of the placed top
 top-early: $(TOP)/place.def
 	$(SIGNOFF) run signoff/lutx_top.toml --early $< --out $(BUILD)/signoff_early_top
