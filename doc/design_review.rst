@@ -91,7 +91,7 @@ The plan was reviewed against the requirements before design work began. The rev
      - high
      - The cut count left out the queue's read data. The routed top of release 1.0 crossed x = 277.6 um with 2,013 nets against about 2,781 tracks (1,893 without M2), because each bank sent 64 read bits to T1 at the centre beside the 64 bypass bits, and five netlists stalled in detailed routing beside register file 7.
      - The bypass and head choice, the tail and the 64 bits of T1 of each bank sit beside its register file, and the crossbar is split into two halves over the slices they feed, so that the centre cut carries about 1,000 operand wires. The T1 to T2 hop is kept off M2.
-     - The cut table of the placed top against the tracks left at each cut (``runs/top-restructure-1.rst``), the trial global route with no overflow, and detailed routes with no marker for two stitchings.
+     - The cut table of the placed top against the tracks left at each cut (``runs/top-restructure-1.rst``), the trial global route with no overflow, detailed routes with no marker for two stitchings, and the hop's routed wire by layer (``make top-hop-layers``: 0.2% on M2 in ``runs/top-layers-1.rst``).
    * - DR-17
      - high
      - One slice Liberty per corner serves both modes, and the scan flop's setup arc at its scan input is not conditioned by ``scan_en``, so case analysis alone leaves the scan hop from slice 3's ``scan_out`` to the top's first flop timed at the full clock in ``func``.
@@ -120,7 +120,7 @@ The plan was reviewed against the requirements before design work began. The rev
    * - DR-22
      - medium
      - The plan's cut table gave about 1,000 wires at the slice boundaries and omitted the busiest cuts. The placed netlist crossed 1,808 nets at x = 274 um (bank 8's pin channel), 1,778 over bank 8 and 1,685 at bank 7, because the eastern table-write register was placed in the centre gap, and the track counts ignored the M6 straps (518 and 406 M6 tracks are left, not 624 and 437).
-     - The cut table is taken from the placed netlist and its trial global route, per layer, with the grid's straps taken off and the bank channel cuts included. Keeping the eastern table-write register over the boundary of its slices made bank 8's cut worse (1,971 nets against 1,793), because slice 2's table-write pins lie west of bank 8, so both registers stay in their halves' regions. The bank pin edges stay over 70%, as the plan states.
+     - The cut table is taken from the placed netlist and its trial global route, per layer, with the grid's straps taken off and the bank channel cuts included. Keeping the eastern table-write register over the boundary of its slices made bank 8's cut worse (1,971 nets against 1,793), because slice 2's table-write pins lie west of bank 8, so both registers stay in their halves' regions. The global router's M2 capacity in the row of register files is cut by the share that the cells' shapes and pin access take, which leaves 6 cuts over 70%, all at banks 7 and 8, where more wires cross than 70% of all three layers' tracks; holding the T2 registers over their slices' pins did not lower that (``runs/top-layers-1.rst``). Those cuts stay over, as the plan states.
      - The cut table of each placed top in its run record, against 70% of the tracks left on each layer.
    * - DR-23
      - low

@@ -385,7 +385,7 @@ Open items
      - Figure and cause
      - Effect on the chip
    * - tracks at the cuts of the strip
-     - The plan keeps the wires that cross every vertical cut of the strip at or below 70% of the tracks left on each layer. The bank pin edges do not meet it. At the west edge of register file 8, 1,793 nets cross, 95% of the M2, 69% of the M4 and 71% of the M6 tracks that are left, 75% of all three, and 26 of the 93 cuts exceed 70% on some layer (``top-restructure-1``, placed top stitched by location). There the files block M2 and M4, and the T1 bits bound for the far crossbar half meet each bank's own wires to its pins. The centre and the slice boundaries stay under 70%. The routed top of ``release-2`` has no router marker after mending.
+     - The plan keeps the wires that cross every vertical cut of the strip at or below 70% of the tracks left on each layer. Six of the 93 cuts, all through register files 7 and 8, do not meet it: at the east edge of file 7, 1,747 nets cross, 71% of the M2, 73% of the M4 and 79% of the M6 tracks that are left, 74% of all three (``top-layers-1``, trial route of the placed top with the flow's routing settings). There the files block M2 and M4, and the T1 bits bound for the far crossbar half meet each bank's own wires to its pins, so more wires cross than 70% of all three layers' tracks. The centre and the slice boundaries stay under 70%, and the routed top has no router marker after mending.
      - none at the pins, but a change of the top's logic near the queue row has less routing margin than the plan allows
    * - ``scan_out`` in the equivalence proofs
      - The RTL drives ``scan_out`` from ``u_slice_3`` and the layout from the last of the top's own flops in each chain, so both proofs leave these ports out (``top-scan-2``). The scan shift check holds every chain to ``lutx_top.chains.tsv`` instead.

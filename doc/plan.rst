@@ -111,9 +111,9 @@ slice 2 to slice 3             480 T1 bits of the western banks for slice 3's cr
 a bank's pin edge              the T1 bits on their way to the far half, and the bank's own short wires to its pins (64 write data, 64 read data, its controls)
 ============================== ===================================================================
 
-The eastern half's table-write register reads 32 bits of bank 0 that no index field of slices 2 and 3 needs. They are kept, because a table-write bus from the western half would cross the centre with 512 wires. Measured on the placed top (``runs/top-restructure-1.rst``), the centre and the slice boundaries stay under 70% on every layer, but the bank pin edges do not: at bank 8's west edge 1,793 nets cross, 95% of the M2, 69% of the M4 and 71% of the M6 tracks that are left, 75% of all three. There the banks block M2 and M4, and the T1 bits bound for the far half and the bank's own wires meet. The routes show the margin that the rule is meant to give: the trial router foretells 4,604 first-pass markers, 18% of the released top's 25,519, and the detailed route closes with no marker in about seven minutes.
+The eastern half's table-write register reads 32 bits of bank 0 that no index field of slices 2 and 3 needs. They are kept, because a table-write bus from the western half would cross the centre with 512 wires. Measured on the placed top (``runs/top-restructure-1.rst``), the centre and the slice boundaries stay under 70% on every layer, but the bank pin edges do not: at bank 8's west edge 1,793 nets cross, 95% of the M2, 69% of the M4 and 71% of the M6 tracks that are left, 75% of all three. There the banks block M2 and M4, and the T1 bits bound for the far half and the bank's own wires meet. The routes show the margin that the rule is meant to give: the trial router foretells 4,604 first-pass markers, 18% of the released top's 25,519, and the detailed route closes with no marker in about seven minutes. The global router does not see the M2 tracks that the cells' shapes and pin access take, so it filled M2 in the row of register files beyond them: its M2 capacity there is cut by that share (45%), and a fifth of M4's capacity is held back so that M6 takes its share. On the release placement that leaves 6 of the 93 cuts over 70%, all through banks 7 and 8, at worst 74% of all three layers' tracks at bank 7's east edge (``runs/top-layers-1.rst``). At these cuts more wires cross than 70% of the three layers' tracks together, so no layer assignment meets the rule there, and moving the T2 registers over their slices' pins moved the excess east without lowering it. The rule stays open at these six cuts.
 
-The T1 to T2 hop is up to about 340 um, from a bank at one end of the row to the crossbar of the slice at the other, followed by the crossbar's selection in the same cycle. On the placed top its worst path takes 542 ps from the T1 flop's output to the T2 flop's input, 68 ps of it in the crossbar's gate, with 53.6 ps of slack at SS with ideal clocks. These nets should run on M4 and M6, but the layout tool has no layer range for a single net, and capping M2 over the whole strip would move every other net's M2 wire onto M4 and M6, which are already at about 70% at the bank edges. In the release layout 22.5% of the hop's wire lies on M2, 33.7% on M4 and 22.1% on M6, and the hop meets timing with it. The T2 to S1 hop is then short. The latency stays six cycles and the throughput 4,096 bits per cycle.
+The T1 to T2 hop is up to about 340 um, from a bank at one end of the row to the crossbar of the slice at the other, followed by the crossbar's selection in the same cycle. On the placed top its worst path takes 542 ps from the T1 flop's output to the T2 flop's input, 68 ps of it in the crossbar's gate, with 53.6 ps of slack at SS with ideal clocks. These nets, with the buffers that repair puts on them, keep to M4 to M7 by a layer range of their own in every global and detailed route of the top (``flow/lutx_top/route_settings.tcl``), so their horizontal wire runs on M4 and M6. In the routed top 0.2% of the hop's wire lies on M2, in pin access, 38.4% on M4 and 30.9% on M6, against 22.5% on M2 in release 1.1 (``runs/top-layers-1.rst``). The T2 to S1 hop is then short. The latency stays six cycles and the throughput 4,096 bits per cycle.
 
 Router wires run on M2 to M6 in the slices and on M2 to M7 at the top, and M1 holds only the cells' own shapes. A router wire on M1 beside a cell's V0 cut breaks the kit's rule that a V0 and the M1 around it are equally wide. The power grid has M1 and M2 rails and M5 and M6 straps in the slices, whose supply pins are the M6 straps, and M7 over the whole die with M8 and M9 at the top. The M9 straps are the top's supply pins. The static drop limit of 3% per rail is shared as 1.0% inside a slice and 2.0% from the bumps to the slice pins.
 

@@ -80,4 +80,4 @@ Hand-off
 Open
 ----
 
-Sign-off has no open item at either level, and ``signoff/pending`` holds none. Two rules of the plan are not met and are not sign-off items. On the release placement (``make top-cuts`` run by hand on the release build) 23 of 93 cuts of the strip, all through the row of register files, carry more than 70% of the tracks that are left on M2 (up to 96%), bank 7's east edge also on M4 (72%) and in all (74%), and bank 8's west edge in all (73%), although the trial router foretells 18% of the first-pass markers of release 1.0 and every route closed with no marker. The T1 to T2 hop has 22.5% of its wire on M2, where the plan asks for M4 and M6, because the layout tool takes no layer range for single nets. The register files' sign-off figures rest on their typical-only Liberty, so the timing through them and their power are estimates.
+Sign-off has no open item at either level, and ``signoff/pending`` holds none. Two rules of the plan are not met and are not sign-off items. On the release placement (``make top-cuts`` run by hand on the release build) 23 of 93 cuts of the strip, all through the row of register files, carry more than 70% of the tracks that are left on M2 (up to 96%), bank 7's east edge also on M4 (72%) and in all (74%), and bank 8's west edge in all (73%), although the trial router foretells 18% of the first-pass markers of release 1.0 and every route closed with no marker. The T1 to T2 hop has 22.5% of its wire on M2, where the plan asks for M4 and M6, because the layout tool takes no layer range for single nets. (Correction: that cause was wrong. The layout tool has such a range, which the flow had not used; ``top-layers-1`` records the hop routed with it.) The register files' sign-off figures rest on their typical-only Liberty, so the timing through them and their power are estimates.

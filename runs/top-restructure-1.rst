@@ -91,7 +91,7 @@ The whole sign-off of the restructured top (commit 09bf272, stitching by locatio
 Not checked
 -----------
 
-The T1 to T2 nets were not kept off M2. In the release layout (commit ab0d955) their 4,432 nets, T1's outputs and the repeaters up to the crossbar, have 187,758 um of wire: 22.5% on M2, 12.4% on M3, 33.7% on M4, 7.4% on M5, 22.1% on M6 and 2.0% on M7. The layout tool takes no layer range for single nets, and a cap on M2 over the strip was not tried, because M4 and M6 are near 70% at the bank edges.
+The T1 to T2 nets were not kept off M2. In the release layout (commit ab0d955) their 4,432 nets, T1's outputs and the repeaters up to the crossbar, have 187,758 um of wire: 22.5% on M2, 12.4% on M3, 33.7% on M4, 7.4% on M5, 22.1% on M6 and 2.0% on M7. The layout tool takes no layer range for single nets, and a cap on M2 over the strip was not tried, because M4 and M6 are near 70% at the bank edges. (Correction: the layout tool does take a layer range for single nets; ``top-layers-1`` records the hop routed with one.)
 
 
 The cut table's M2 pin-access share is an estimate of the script, not a router figure, and the chains' hops are not counted at placement.
