@@ -204,12 +204,13 @@ flat-timing-self-test: $(foreach session,flat_func_SS alone_func_SS planted/flat
 
 # floorplan and scan targets of the placed levels, and one planted fault that must fail
 FLOORPLAN_LEFS := $(filter-out $(TECH_LEF),$(LEF_FILES))
-floorplan_check = $(PYTHON) scripts/check_floorplan.py $(1) $(2) --lef $(FLOORPLAN_LEFS) $(3) --place-script flow/lutx_$(1)/place.tcl
+# The top's placement takes its routing layers from the routing settings that it sources.
+floorplan_check = $(PYTHON) scripts/check_floorplan.py $(1) $(2) --lef $(FLOORPLAN_LEFS) $(3) --place-script flow/lutx_$(1)/place.tcl $(4)
 
 .PHONY: floorplan-check floorplan-check-self-test flow-gate ci ci-function ci-layout
-floorplan-check: $(SLICE)/place.def $(TOP)/place.def $(SLICE_LEF) scripts/check_floorplan.py
+floorplan-check: $(SLICE)/place.def $(TOP)/place.def $(SLICE_LEF) scripts/check_floorplan.py $(TOP_ROUTE_SETTINGS)
 	$(call floorplan_check,slice,$(SLICE)/place.def)
-	$(call floorplan_check,top,$(TOP)/place.def,$(SLICE_LEF))
+	$(call floorplan_check,top,$(TOP)/place.def,$(SLICE_LEF),$(TOP_ROUTE_SETTINGS))
 
 floorplan-check-self-test: $(SLICE)/place.def scripts/check_floorplan.py
 	sed 's/\(g_queue\\\[1\\\]\.u_ram\.u_macro fakeram7_64x256 + FIXED ( [0-9]* [0-9]* )\) N ;/\1 FN ;/' $(SLICE)/place.def \

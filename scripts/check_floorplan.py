@@ -77,8 +77,11 @@ def edge_of(pin, die, tolerance=0.5):
     return "inside"
 
 
-def max_signal_layer(script):
-    found = re.findall(r"set_routing_layers\s+-signal\s+\S+-(M\d)", Path(script).read_text())
+def max_signal_layer(scripts):
+    """The last signal layer range that the placement's scripts set, read in the order given."""
+    found = []
+    for script in scripts:
+        found += re.findall(r"set_routing_layers\s+-signal\s+\S+-(M\d)", Path(script).read_text())
     return found[-1] if found else None
 
 
@@ -196,7 +199,8 @@ def main():
     parser.add_argument("level", choices=["slice", "top"])
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--place-script", required=True)
+    parser.add_argument("--place-script", nargs="+", required=True,
+                        help="the placement's script and the scripts that it sources, in that order")
     parser.add_argument("--width", type=float, default=109.296)
     parser.add_argument("--height", type=float, default=194.4)
     parser.add_argument("--margin", type=float, default=1.08)
