@@ -3,7 +3,7 @@ Integration of lutx_top
 
 ``lutx_top`` is a hardened block of 477.36 by 265.68 um in ASAP7 that serves one matrix unit of the chip. It contains four instances of the partition ``lutx_slice`` (``u_slice_0`` to ``u_slice_3`` from west to east), sixteen ``fakeregfile_64x64`` macros in the strip above the slices and four ``fakeram7_64x256`` macros in each slice. It runs ``clk`` at 740 ps and the control ring at 10 ns. The register file lies to its north, the sequencer to its west, and the control ring passes through it from the neighbour on the west to the neighbour on the east. The behaviour at the ports is specified in the Interface of lutx_top, and the floorplan and clocking are derived in the Implementation plan of Dziggetai-LUTX.
 
-Both levels are signed off: the release run (``release-2``) gave SIGNOFF PASS for the slice and for the top, also under the release bars, and every own check passed. The items that are still open lie outside sign-off and are listed at the end of this document.
+Both levels are signed off: the release run (``release-3``) gave SIGNOFF PASS for the slice and for the top, also under the release bars, and every own check passed. The items that are still open lie outside sign-off and are listed at the end of this document.
 
 Placement
 ---------
@@ -87,11 +87,11 @@ The static drop allowed is 3% of the supply per rail. The two levels add, so the
 ================================================= ===== =============================== =====================
 Part of the rail                                  Share Sign-off                        Run
 ================================================= ===== =============================== =====================
-bumps to the slice pins and the top's cells       2.0%  1.538% on VDD, 1.475% on VSS    ``release-2``
-inside each slice                                 1.0%  0.575% on VDD, 0.584% on VSS    ``release-2``
+bumps to the slice pins and the top's cells       2.0%  1.538% on VDD, 1.476% on VSS    ``release-3``
+inside each slice                                 1.0%  0.575% on VDD, 0.584% on VSS    ``release-3``
 ================================================= ===== =============================== =====================
 
-Sign-off counts each macro at its Liberty power, the energy of its clock pins at the workload's activity, and adds the specification's figure to it (1.5 mW for each register file and 3.0 mW for each overflow-queue SRAM). Each slice draws 56.05 mW, and the top draws 304.4 mW with its four slices (``release-2``). At the top the worst node on ``VDD`` lies at the supply pins of ``u_slice_2`` (10.8 mV) and on ``VSS`` at those of ``u_slice_1`` (10.3 mV). Inside the slice, which is fed at its 36 M6 supply pins of each rail, the worst nodes are input buffers beside its pin row (4.03 mV on ``VDD`` and 4.08 mV on ``VSS``). The top's figures come from the whole sign-off of the same RTL with the top's flops stitched by location (``top-restructure-1``).
+Sign-off counts each macro at its Liberty power, the energy of its clock pins at the workload's activity, and adds the specification's figure to it (1.5 mW for each register file and 3.0 mW for each overflow-queue SRAM). Each slice draws 56.05 mW, and the top draws 305.4 mW with its four slices (``release-3``). At the top the worst node on ``VDD`` lies at the supply pins of ``u_slice_2`` (10.8 mV) and on ``VSS`` at those of ``u_slice_1`` (10.3 mV). Inside the slice, which is fed at its 36 M6 supply pins of each rail, the worst nodes are input buffers beside its pin row (4.03 mV on ``VDD`` and 4.08 mV on ``VSS``). The top's figures come from the whole sign-off of the same RTL with the top's flops stitched by location (``top-restructure-1``).
 
 The register files' clocks are gated by their enables (section Clocks). Sign-off's figures for the sixteen files with free clocks, on the layout of release 1.0, and with gated clocks, on the restructured top, are both from ``top-restructure-1``:
 
@@ -121,22 +121,22 @@ Port           Edge       Layer Use
 
 Each register file of the operand queue has its write clock gated by its write enable and its read clock by its read enable. The 32 gates (``ICGx4_ASAP7_75t_L``) stand in the first rows below the row of files, and each is fed from the ``clk`` tree through a buffer at a point whose arrival is 0.7 of the registers' mean insertion delay at SS, so that the enables from the shared queue control still reach the gates in time. The gates' test enable is ``scan_en``, so every file is clocked on every edge in the shift mode. A file's read data must hold while its read clock is stopped, because the head of the queue is taken from it between reads, and the memory that replaces the empty cell at chip assembly must do the same. The overflow-queue SRAMs in the slices have free clocks.
 
-The insertion delay below runs from each clock pin to the clock pins of the registers, midway between the early and the late arrival. It was measured flat on the release build (``release-2``), with the routed slice in each of the four instances and the flow's parasitics of both levels, one corner a session. The skew is the spread of the arrivals over the registers named.
+The insertion delay below runs from each clock pin to the clock pins of the registers, midway between the early and the late arrival. It was measured flat on the release build (``release-3``), with the routed slice in each of the four instances and the flow's parasitics of both levels, one corner a session. The skew is the spread of the arrivals over the registers named.
 
 ============ ====== ================= ============== ============== =========
 Clock        Corner Registers         Insertion (ps) Mean (ps)      Skew (ps)
 ============ ====== ================= ============== ============== =========
-``clk``      SS     all, 37,832       422.5 to 478.1 442.0          55.6
-``clk``      SS     top alone, 9,688  422.5 to 478.1 443.3          55.6
-``clk``      SS     each slice, 7,036 428.0 to 462.1 435.7 to 448.5 21.3
-``clk``      FF     all, 37,832       253.0 to 284.1 266.6          31.1
-``clk``      FF     top alone, 9,688  253.0 to 284.1 264.9          31.1
-``clk``      FF     each slice, 7,036 255.7 to 284.1 261.9 to 274.3 16.0
-``ring_clk`` SS     all, 500          258.5 to 280.2 264.8          21.6
-``ring_clk`` FF     all, 500          160.3 to 174.7 165.3          14.4
+``clk``      SS     all, 37,832       424.8 to 476.7 443.3          51.8
+``clk``      SS     top alone, 9,688  424.8 to 476.7 446.4          51.8
+``clk``      SS     each slice, 7,036 428.8 to 462.6 436.5 to 449.0 21.3
+``clk``      FF     all, 37,832       253.2 to 288.6 267.2          35.4
+``clk``      FF     top alone, 9,688  253.2 to 288.6 266.6          35.4
+``clk``      FF     each slice, 7,036 256.3 to 284.3 262.5 to 274.5 16.0
+``ring_clk`` SS     all, 500          260.9 to 277.6 265.7          16.8
+``ring_clk`` FF     all, 500          161.3 to 171.1 165.4          9.8
 ============ ====== ================= ============== ============== =========
 
-The reports are ``lutx_top.clock_ss.txt`` and ``lutx_top.clock_ff.txt`` of the hand-off, with a row for each instance and for the macros. Every register lies within 36.2 ps of the mean at SS and 17.6 ps at FF, inside the project's band of 37 ps. The repair stage puts one buffer ahead of each slice's clock pin, so that the slices' registers lie within the top's spread (Closure of the top, section Slices' clocks). The 32 clock pins of the register files arrive at 300.9 to 405.2 ps at SS and 175.7 to 235.1 ps at FF by the report of the repair stage, 37 to 141 ps ahead of the mean at SS. Sign-off, which times each level alone, reads a skew of 21.9 ps in the slice (``release-2``) and 34.3 ps at the top (``top-restructure-1``).
+The reports are ``lutx_top.clock_ss.txt`` and ``lutx_top.clock_ff.txt`` of the hand-off, with a row for each instance and for the macros. Every register lies within 33.4 ps of the mean at SS and 21.4 ps at FF, inside the project's band of 37 ps. The repair stage puts one buffer ahead of each slice's clock pin, so that the slices' registers lie within the top's spread (Closure of the top, section Slices' clocks). The 32 clock pins of the register files arrive at 303.1 to 389.9 ps at SS and 176.7 to 229.6 ps at FF in the same report, 57 to 143 ps ahead of the top's mean at SS. Sign-off, which times each level alone, reads a skew of 21.9 ps in the slice (``release-3``) and 50.7 ps at the top (``release-3``).
 
 The port budgets count from the mean clock arrival at the block's registers, which the constraints take from the register nearest that mean. A chip that times the block by its Liberty view gets the insertion delay in the arcs and needs no clock latency of its own for the block.
 
@@ -375,7 +375,7 @@ The outline, the signal pins and the places of the slices and memories are froze
 Open items
 ----------
 
-``signoff/pending`` holds no row, so no item of sign-off is open at either level, and the hand-off note copies that file as it stands at the commit of the hand-off. The whole runs of ``release-2`` passed all 27 of the slice's checks and all 28 of the top's. The items below are open in the project's own checks and in the plan. A chip team should read them with each new hand-off.
+``signoff/pending`` holds no row, so no item of sign-off is open at either level, and the hand-off note copies that file as it stands at the commit of the hand-off. The whole runs of ``release-3`` passed all 27 of the slice's checks and all 28 of the top's. The items below are open in the project's own checks and in the plan. A chip team should read them with each new hand-off.
 
 .. list-table::
    :header-rows: 1

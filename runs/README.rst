@@ -51,7 +51,14 @@ top, 8f24810                  route         +35.5       0        +7.5 FF   0    
 `release-2`_, ab0d955 top     placement     +35.1       0        +26.5     0 gcells   not run 94,294
 `release-2`_, ab0d955 top     route         +17.7       0        +13.0 FF  0          0       95,672
 `release-2`_, ab0d955 top     sign-off      +29.3 ext.  0        +12.8 FF  0          0       95,672
+`top-layers-1`_, trial a..f   global route  n/a         n/a      n/a       see record not run 94,294
+`top-layers-1`_, p1..p4       placement     +34.5..39.5 0        +21.0     12-3,778   not run n/a
+`top-layers-1`_, fabb054      route         +10.1       0        +13.2 FF  0          0       95,625
+`release-3`_, dc3cbfd slice   sign-off      +10.5 ext.  0        +10.5 FF  0          0       13,058
+`release-3`_, dc3cbfd top     sign-off      +24.2 ext.  0        +13.0 FF  0          0       95,625
 ============================= ============= =========== ======== ========= ========== ======= ==========
+
+The ``top-layers-1`` rows are trial global routes of the release 1.1 placement with six routing settings (their cut shares are in the record), four fresh placements with the T2 registers held over their slices' pins (setup by ideal clocks, overflow as the crowded gcells of the trial route with the new settings), and the top of commit fabb054 routed on the release placement, timed by the flow at SS on extracted wires after the repair stage; its area is the layout tool's design area, which reads 95,630 um2 for the top of release 1.1. The ``release-3`` rows are the whole sign-off runs of release 1.2, on sign-off's extraction.
 
 The ``top-scan-2`` rows are the top of commit d3b3ec8 as committed, the top stitched in the scan order of the RTL on the RTL of d3b3ec8, and the same stitching at commit 2143246 on the restructured RTL, each timed by the flow at SS on extracted wires after the repair stage.
 
@@ -78,3 +85,5 @@ The slice rows from e4229c3 come from that commit's flow run from a clean checko
 .. _release-1: release-1.rst
 .. _release-2: release-2.rst
 .. _top-scan-2: top-scan-2.rst
+.. _top-layers-1: top-layers-1.rst
+.. _release-3: release-3.rst

@@ -24,17 +24,17 @@ lutx_top,bench_refused_grant_blocked_cycles,5
 lutx_top,bench_refused_grant_idle_cycles,4
 lutx_top,bench_refused_grant_queued_beats,5
 lutx_top,bench_result_bits_per_cycle,4096
-lutx_top,cell_area_um2,6817.7
+lutx_top,cell_area_um2,6812.29
 lutx_top,core_area_um2,31819.4
 lutx_top,die_area_um2,126825
 lutx_top,excepted_endpoints,384
 lutx_top,exceptions,12
-lutx_top,hold_slack_ns,0.01279
+lutx_top,hold_slack_ns,0.012985
 lutx_top,max_delays_ns,0.74
 lutx_top,period_ns,0.74
-lutx_top,power_mw,304.372
+lutx_top,power_mw,305.407
 lutx_top,result_bits_per_lane_cycle,128
-lutx_top,setup_slack_ns,0.02927
+lutx_top,setup_slack_ns,0.024217
 lutx_top,synth_cells,23707
 lutx_top,timed_endpoints,56487
-lutx_top,wire_length_um,1.03101e+06
+lutx_top,wire_length_um,1.07715e+06

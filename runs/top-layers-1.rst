@@ -15,16 +15,16 @@ Trial routes of the release placement
 
 Each trial is the trial global route of ``make top-cuts`` on the release's placed database, with the settings below, and the cut table of ``scripts/strip_cuts.py`` on its guides. The hop's share is of its guide wire, which counts pin access on M1 and short vertical jogs.
 
-===== ==================================================================== =============== ==================== =========================
-Trial Settings                                                             Cuts over 70%   Hop guide wire on M2 Edges over adjusted capacity
-===== ==================================================================== =============== ==================== =========================
-a     as released                                                          23 of 93        23.4%                n/a
-b     hop nets on M4 to M7                                                 14 of 93        5.9%                 n/a
-c     b, and M2 capacity cut by 45% over the row of register files        11 of 93        2.8%                 46
-d     c, and 30% of M4 and M6 held back                                    12 of 93        2.6%                 9,123
-e     b, M2 cut by 63% there (70% of the cut table's supply), M4, M6 30%   6 of 93         2.3%                 25,486
-f     c, and 20% of M4 held back                                           6 of 93         2.4%                 252
-===== ==================================================================== =============== ==================== =========================
+===== ================================================================== ============= ==================== ============================
+Trial Settings                                                           Cuts over 70% Hop guide wire on M2 Edges over adjusted capacity
+===== ================================================================== ============= ==================== ============================
+a     as released                                                        23 of 93      23.4%                n/a
+b     hop nets on M4 to M7                                               14 of 93      5.9%                 n/a
+c     b, and M2 capacity cut by 45% over the row of register files       11 of 93      2.8%                 46
+d     c, and 30% of M4 and M6 held back                                  12 of 93      2.6%                 9,123
+e     b, M2 cut by 63% there (70% of the cut table's supply), M4, M6 30% 6 of 93       2.3%                 25,486
+f     c, and 20% of M4 held back                                         6 of 93       2.4%                 252
+===== ================================================================== ============= ==================== ============================
 
 In trial c the router moved the row's M2 wires to M4 rather than M6, since it tries the lower layer first: M4 reached 71 to 77% at the banks' edges while M6 held 52 to 62%. Trial f holds back a fifth of M4 and balances the two. Trials e and f leave the same six cuts over, but e sets every layer to the rule's limit and leaves 25,486 gcell edges over their adjusted capacity, against 252 for f. Trial f is what the flow now does (``flow/lutx_top/route_settings.tcl``), in the placement's trial route, the route of ``make top-cuts``, the route stage and the repair stage.
 
@@ -88,4 +88,4 @@ The placement's trial route now reports 251 crowded gcells, which are gcell edge
 Verdict
 -------
 
-The hop keeps to M4 to M7 (0.2% of its wire on M2, in pin access). The 70% rule at the strip's cuts is still missed at six cuts through banks 7 and 8, at worst 74% in all and 79% on M6 at bank 7's east edge. This is the third well-founded attempt at that rule, after the queue's restructure (``top-restructure-1``) and the table-write registers over their slices' boundary (DR-22), so the rule stays open with these figures and the floor above as its cause.
+The hop keeps to M4 to M7 (0.2% of its wire on M2, in pin access). The 70% rule at the strip's cuts is still missed at six cuts through banks 7 and 8, at worst 74% in all and 79% on M6 at bank 7's east edge. This is the third well-founded attempt at that rule, after the queue's restructure (``top-restructure-1``) and the table-write registers over their slices' boundary (DR-22), so the rule stays open with these figures and the floor above as its cause. The routed top was then signed off in the release run of ``release-3``.

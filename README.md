@@ -4,37 +4,39 @@ Dziggetai-LUTX is the table-lookup vector expansion pipe of a server CPU's matri
 
 ![Routed lutx_top: the strip's wires on M2, M4 and M6 above the four slices, with the sixteen register files in two rows of eight at the top](runs/lutx_top_routed.png)
 
-**Signed off at both levels.** One `make signoff` from a clean checkout gave SIGNOFF PASS for the slice (27 checks) and for the top (28 checks), and every own check and self-test passed (24 items, summary PASS). `signoff run --release` on the same build then gave SIGNOFF PASS for the slice (28 checks) and for the top (29 checks). `signoff/pending` is empty. Pins and outlines are as frozen at RTL freeze.
+**Signed off at both levels.** One `make signoff` from a clean checkout gave SIGNOFF PASS for the slice (27 checks) and for the top (28 checks), and every own check and self-test passed (24 items, summary PASS, after the floorplan check was mended for the moved routing settings and run again on the same build; `runs/release-3.rst`). `signoff run --release` on the same build then gave SIGNOFF PASS for the slice (28 checks) and for the top (29 checks, record 22 of 22). `signoff/pending` is empty. Pins and outlines are as frozen at RTL freeze.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk, setup at SS, slice | 740 ps, 25 ps uncertainty, 5% OCV | +10.5 ps | `release-2` |
-| clk, hold at FF, slice | 8 ps uncertainty | +10.5 ps | `release-2` |
-| clk, setup at SS, top | as above | +29.3 ps | `release-2` |
-| clk, hold at FF, top | 8 ps uncertainty | +12.8 ps | `release-2` |
-| flat timing across both levels | SS and FF, both modes | passes, worst +10.3 ps setup at SS and +10.6 ps hold at FF | `release-2` |
-| clock skew at the port registers | 37 ps | slice 14.0 ps, top 27.6 ps | `release-2` |
-| slew, load, fanout | Liberty's limits, 320 ps at SS | met at both levels | `release-2` |
-| static drop, slice | 1.0% of the 3% per rail | 0.575% on VDD, 0.584% on VSS | `release-2` |
-| static drop, top | 2.0% of the 3% per rail | 1.538% on VDD, 1.475% on VSS, worst at the slices' supply pins | `release-2` |
-| power at the workload | counted, with the specification's macro figures added | slice 56.05 mW, top with its slices 304.4 mW | `release-2` |
-| throughput | 4,096 result bits per cycle (goal at least 2,048) | 4,096 | bench `workload`, `release-2` |
-| latency | 6 cycles, operand port to result port register | 6, checked on every uncontended beat | bench, `release-2` |
-| die area | at most 21,247.2 um2 (slice), 126,825.1 um2 (top) | 21,247.1 and 126,825 um2 | `release-2` |
+| clk, setup at SS, slice | 740 ps, 25 ps uncertainty, 5% OCV | +10.5 ps | `release-3` |
+| clk, hold at FF, slice | 8 ps uncertainty | +10.5 ps | `release-3` |
+| clk, setup at SS, top | as above | +24.2 ps | `release-3` |
+| clk, hold at FF, top | 8 ps uncertainty | +13.0 ps | `release-3` |
+| flat timing across both levels | SS and FF, both modes | passes, worst +10.3 ps setup at SS and +10.6 ps hold at FF | `release-3` |
+| clock skew at the port registers | 37 ps | slice 14.0 ps, top 25.2 ps | `release-3` |
+| slew, load, fanout | Liberty's limits, 320 ps at SS | met at both levels | `release-3` |
+| static drop, slice | 1.0% of the 3% per rail | 0.575% on VDD, 0.584% on VSS | `release-3` |
+| static drop, top | 2.0% of the 3% per rail | 1.538% on VDD, 1.476% on VSS, worst at the slices' supply pins | `release-3` |
+| power at the workload | counted, with the specification's macro figures added | slice 56.05 mW, top with its slices 305.4 mW | `release-3` |
+| throughput | 4,096 result bits per cycle (goal at least 2,048) | 4,096 | bench `workload`, `release-3` |
+| latency | 6 cycles, operand port to result port register | 6, checked on every uncontended beat | bench, `release-3` |
+| die area | at most 21,247.2 um2 (slice), 126,825.1 um2 (top) | 21,247.1 and 126,825 um2 | `release-3` |
 | outline | about 2:1 | 477.36 x 265.68 um, 1.80:1 (plan, section Floorplan) | frozen at d54da6f |
-| SLVT share | at most 28% per level | slice 5.9%, top 1.2% | own check, `release-2` |
-| DRC and LVS | no class beyond a stock block's | both levels clean | `release-2` |
-| router violations | none | 0 at both levels | `release-2` |
-| mutants | 85% and 70% | slice 93.3% and 95%, top 96.7% and 85% | `release-2` |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `release-2` |
+| T1 to T2 hop on M4 and M6 | plan, section Floorplan | 0.2% of its wire on M2 | `top-layers-1`, `release-3` |
+| wires at the strip's cuts | at most 70% of the tracks left, each layer | 6 of 93 cuts over, at banks 7 and 8, worst 74% in all | `top-layers-1`, open |
+| SLVT share | at most 28% per level | slice 5.9%, top 1.2% | own check, `release-3` |
+| DRC and LVS | no class beyond a stock block's | both levels clean | `release-3` |
+| router violations | none | 0 at both levels | `release-3` |
+| mutants | 85% and 70% | slice 93.3% and 95%, top 96.7% and 85% | `release-3` |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `release-3` |
 
-Every figure comes from the release run (`runs/release-2.rst`): one `make signoff` from a clean checkout of commit ab0d955, followed by `signoff run --release` at both levels on the same build. Later commits change documents, records, pictures and the freeze table's names of the register files, and leave the layout as it is. `runs/README.rst` lists every run with its commit, `runs/top-restructure-1.rst` records the restructured top and its gated register files, and `runs/top-scan-2.rst` the scan chains through the slices.
+Every figure comes from the release run (`runs/release-3.rst`): one `make signoff` from a clean checkout of commit dc3cbfd, followed by `signoff run --release` at both levels on the same build, except the hop's wire and the cut shares, which come from `make top-hop-layers` and `make top-cuts` on the same layout (`runs/top-layers-1.rst`). Later commits mend the own floorplan check and change documents, records and pictures, and leave the layout as it is. `runs/README.rst` lists every run with its commit, `runs/top-restructure-1.rst` records the restructured top and its gated register files, `runs/top-scan-2.rst` the scan chains through the slices, and `runs/top-layers-1.rst` the hop's layers and the strip's routing capacities.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit ab0d955 with the documents and records of the commits after it. Since release 1.0 the operand queue is sixteen banks, each with its part of T1 beside its register file, the crossbar is split into two halves over their slices, each register file's clocks are gated by its enables, the scan chains run through the slices as the RTL wires them, and the top's synthesis reads its constraints without the lines that only the layout or flat timing can match. Pins and outlines are as frozen. Its views for chip integration come from `make handoff` (`doc/integration.rst`), rebuilt from the same commit.
+Release 1.2 is commit dc3cbfd with the commits after it. It keeps the slice and the top's placement of release 1.1 (`runs/release-2.rst`) bit for bit and routes the top anew: the T1 to T2 hop keeps to M4 to M7 by a layer range of its own, so 0.2% of its wire lies on M2 against 22.5% in release 1.1, and the global router's M2 capacity over the row of register files is cut by the share that the cells' shapes and pin access take there. The layout tool's own commands, which the top's flow scripts had named, now stand behind procedures in `tools/layout.tcl`. Pins and outlines are as frozen. Its views for chip integration come from `make handoff` (`doc/integration.rst`), rebuilt from the release build.
 
-Two rules of the plan are not met, and neither is a sign-off item. At 23 of 93 cuts of the strip, all through the row of register files, the wires of the release layout take more than 70% of the tracks that are left on M2 (up to 96%), and at bank 7's east edge also on M4 (72%) and in all (74%), though the trial router foretells 18% of release 1.0's first-pass markers and every route closed with no marker. The T1 to T2 hop has 22.5% of its wire on M2, where the plan asks for M4 and M6, because the layout tool takes no layer range for single nets (plan, section Floorplan). The register files and the overflow-queue SRAMs have typical-only views, so timing through them and their power are estimates.
+One rule of the plan is not met, and it is not a sign-off item. At 6 of the 93 cuts of the strip, all through register files 7 and 8, the wires take more than 70% of the tracks left on some layer, at worst 74% of all three layers and 79% of M6 at file 7's east edge. There more wires cross than 70% of the three layers' tracks together, so no layer assignment meets the rule, and holding the T2 registers over their slices' pins moved the excess east without lowering it. After three attempts (the queue's restructure, the table-write registers over their slices' boundary, and the routing capacities with the placements of `runs/top-layers-1.rst`) the rule stays open; a margin there needs a change of the RTL or of the frozen pins, such as a table-write register for each slice. Every route closed with no marker. The register files and the overflow-queue SRAMs have typical-only views, so timing through them and their power are estimates, and the overflow-queue SRAMs' clocks in the slice still run free.
 
 ## Documents
 
@@ -58,4 +60,4 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenR
     make handoff                                    # views for chip integration in build/handoff
     make ci                                         # the test command that CI runs
 
-`make signoff` rebuilds both levels to GDS, runs the whole sign-off of the slice and then of the top, each recording its figures in `runs/signoff.csv`, runs every own check and self-test (scan shift through every chain, four-state runs, flat timing with the port table, SLVT share, floorplan, clock spread and freeze tables), and ends with one table of verdicts in `build/signoff_results/summary.txt`. It took about three hours at six threads in the release run, while other runs shared the machine, and writes each whole run's figures without comparing them, so its record checks are not applicable and `signoff run --release` compares them afterwards. `make ci` runs the function checks of both levels beside the flow through both routed levels, the early and layout checks, the floorplan, freeze, bump, chain, slack and router gates against `signoff/pending`, and the equivalence proofs of both routed levels, in one make graph at `-j 8`. It passed from a clean clone of commit 648a112 in 44 minutes while a release run shared the machine.
+`make signoff` rebuilds both levels to GDS, runs the whole sign-off of the slice and then of the top, each recording its figures in `runs/signoff.csv`, runs every own check and self-test (scan shift through every chain, four-state runs, flat timing with the port table, SLVT share, floorplan, clock spread and freeze tables), and ends with one table of verdicts in `build/signoff_results/summary.txt`. It took 169 minutes at six threads in the release run of release 1.2, while other runs shared the machine, and writes each whole run's figures without comparing them, so its record checks are not applicable and `signoff run --release` compares them afterwards. `make ci` runs the function checks of both levels beside the flow through both routed levels, the early and layout checks, the floorplan, freeze, bump, chain, slack and router gates against `signoff/pending`, and the equivalence proofs of both routed levels, in one make graph at `-j 8`. It passed from a clean clone of commit a6d5d93 with an empty `HOME` in 48 minutes while a release run shared the machine.
