@@ -72,12 +72,12 @@ Flat timing of both routed levels at SS and FF in both modes, with the port tabl
 CI
 --
 
-The test command of the README (``.ci/run``, which runs ``make ci``) passed from a clean clone of commit a6d5d93 with an empty ``HOME`` in 48.1 minutes, while the top's release run and the hand-off shared the machine. A first rehearsal of dc3cbfd's successor was stopped when the floorplan check's fault was found, and one started with an emptied environment failed at once because ``FLOW_HOME`` was unset, which is a fault of that rehearsal, not of the project. Later commits change only documents, records and the picture.
+The test command of the README (``.ci/run``, which runs ``make ci``) passed from a clean clone of commit a6d5d93 with an empty ``HOME`` in 48.1 minutes, while the top's release run and the hand-off shared the machine. A first rehearsal, of commit 89aa9dd, was stopped once the floorplan check's fault was found, and one started with an emptied environment failed at once because ``FLOW_HOME`` was unset, which is a fault of that rehearsal, not of the project. Later commits change only documents, records and the picture.
 
 Hand-off
 --------
 
-``make handoff`` ran on the release build from the checkout of a6d5d93 in 5 minutes. It wrote 36 files with their SHA-256 sums and the commit in ``MANIFEST.tsv``, and built the top's timing views, one corner a session, and the flat clock reports. The manifest names the commit as ``a6d5d93...-dirty``, because the whole runs had written their figures into the checkout's ``runs/signoff.csv``, which a later commit takes in unchanged. The pin tables equal the freeze tables.
+``make handoff`` ran on the release build from the checkout of a6d5d93 in 5 minutes, building the top's timing views, one corner a session, and the flat clock reports, and wrote 36 files. Since the whole runs had written their figures into that checkout's ``runs/signoff.csv``, its manifest named the commit as dirty, so the checkout was moved on to fd162e5, which takes that file in unchanged, and ``make handoff`` ran again in 17 seconds on the same views. Its ``MANIFEST.tsv`` lists the 36 files with their SHA-256 sums and commit fd162e5. The pin tables equal the freeze tables.
 
 Open
 ----
