@@ -55,7 +55,7 @@ supply pins, port buffers kept (kept)   +59.6    33,589   0           +0.6      
 
 The second row also removes the groups before repair. In the fifth, the 134 edges were short after repair on the global routes. The last row differs from the one before only in the supply pins and the port buffers that sign-off's grid and electrical checks asked for (below), which moved the cells a little.
 
-Detailed routing runs on M2 to M7, since router wire on M1 beside a cell's V0 breaks the deck's width rule. It left one net closed in a ring of wire, which the wiring check counts as a fault, and ``finish_route`` opens it.
+Detailed routing runs on M2 to M7, since router wire on M1 beside a cell's V0 breaks the deck's width rule. It left one net closed in a ring of wire, which the wiring check counts as a fault, and the router's mending step opens it.
 
 Scan chains
 -----------
