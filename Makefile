@@ -235,5 +235,6 @@ $(SLICE)/final.v: $(SLICE)/final.odb flow/common/netlist.tcl
 include tools/equiv.mk
 include checks.mk
 include signoff.mk
+include eco1.mk
 
 include handoff.mk
