@@ -58,6 +58,7 @@ equiv_planted_verdict = $(call EQUIV_RUN,$(1),$(or $(4),planted).yaml,$(or $(4),
 SLICE_EQUIV ?= $(SLICE)/equiv
 SLICE_EQUIV_DB ?= $(SLICE)/final.odb
 SLICE_EQUIV_NETLIST ?= $(SLICE_EQUIV)/layout.v
+SLICE_EQUIV_HINTS ?= $(SLICE)/synth_stages
 
 slice-equiv: $(SLICE_EQUIV)/verdict.txt
 slice-equiv-self-test: $(SLICE_EQUIV)/planted_verdict.txt
@@ -78,7 +79,7 @@ $(SLICE_EQUIV)/in/reference.v: $(SLICE_EQUIV)/equiv.stamp
 	$(call EQUIV_REF,lutx_slice,$@,$(SLICE_EQUIV)/reference.log,,$(SLICE_RTL))
 
 $(SLICE_EQUIV)/job.yaml: $(SLICE_EQUIV)/equiv.stamp
-	$(call equiv_job,lutx_slice,netlist.v,report,$(SLICE)/synth_stages) > $@
+	$(call equiv_job,lutx_slice,netlist.v,report,$(SLICE_EQUIV_HINTS)) > $@
 
 $(SLICE_EQUIV)/verdict.txt: $(SLICE_EQUIV)/in/netlist.v $(SLICE_EQUIV)/in/reference.v $(SLICE_EQUIV)/job.yaml
 	$(call equiv_verdict,$(SLICE_EQUIV),$@)
@@ -89,7 +90,7 @@ $(SLICE_EQUIV)/in/planted.v: $(SLICE_EQUIV)/in/netlist.v
 	! cmp -s $< $@
 
 $(SLICE_EQUIV)/planted.yaml: $(SLICE_EQUIV)/equiv.stamp
-	$(call equiv_job,lutx_slice,planted.v,planted,$(SLICE)/synth_stages) > $@
+	$(call equiv_job,lutx_slice,planted.v,planted,$(SLICE_EQUIV_HINTS)) > $@
 
 $(SLICE_EQUIV)/planted_verdict.txt: $(SLICE_EQUIV)/in/planted.v $(SLICE_EQUIV)/in/reference.v $(SLICE_EQUIV)/planted.yaml
 	$(call equiv_planted_verdict,$(SLICE_EQUIV),rs_valid,$@)
