@@ -233,8 +233,9 @@ $(SLICE)/final.v: $(SLICE)/final.odb flow/common/netlist.tcl
 
 -include flow/lutx_top/stages.mk
 include tools/equiv.mk
-include checks.mk
-include signoff.mk
 include eco1.mk
+include checks.mk
+include eco1_checks.mk
+include signoff.mk
 
 include handoff.mk

@@ -87,14 +87,15 @@ four-state-final-self-test: $(SLICE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(FOUR_S
 	$(call four_state,top,$(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST),$(NETLIST_MODELS),$(SIM_GATES),four_state_final_self_test) --self-test
 
 # SLVT share of the standard cells of each level
-SLICE_VT_VIEW ?= $(SLICE)/place.def
-TOP_VT_VIEW ?= $(TOP)/place.def
+SLICE_VT_VIEW ?= $(SLICE)/final.def
+TOP_VT_VIEW ?= $(TOP)/final.def
+VT_VIEWS = lutx_slice=$(SLICE_VT_VIEW) lutx_top=$(TOP_VT_VIEW) lutx_slice-eco1=$(ECO1_SLICE)/final.def
 
-vt-share: $(SLICE_VT_VIEW) $(TOP_VT_VIEW) scripts/vt_share.py
-	$(PYTHON) scripts/vt_share.py lutx_slice=$(SLICE_VT_VIEW) lutx_top=$(TOP_VT_VIEW) --report $(BUILD)/vt_share.txt
+vt-share: $(SLICE_VT_VIEW) $(TOP_VT_VIEW) $(ECO1_SLICE)/final.def scripts/vt_share.py
+	$(PYTHON) scripts/vt_share.py $(VT_VIEWS) --report $(BUILD)/vt_share.txt
 
-vt-share-self-test: $(SLICE_VT_VIEW) $(TOP_VT_VIEW) scripts/vt_share.py
-	$(PYTHON) scripts/vt_share.py lutx_slice=$(SLICE_VT_VIEW) lutx_top=$(TOP_VT_VIEW) --report $(BUILD)/vt_share_self_test.txt \
+vt-share-self-test: $(SLICE_VT_VIEW) $(TOP_VT_VIEW) $(ECO1_SLICE)/final.def scripts/vt_share.py
+	$(PYTHON) scripts/vt_share.py $(VT_VIEWS) --report $(BUILD)/vt_share_self_test.txt \
 	    --self-test $(BUILD)/vt_share_self_test
 
 # clock insertion delay and spread, one corner a session; an empty SPEF list estimates from the placement
@@ -125,12 +126,14 @@ slice-clock-report-self-test: $(SLICE_CLOCK_DB) $(SLICE_CLOCK_SPEF) scripts/cloc
 # flat across both levels: the top's netlist with the slice's in each instance, each with its SPEF
 TOP_CLOCK_NETLISTS ?= $(TOP)/final.v $(SLICE)/final.v
 TOP_CLOCK_SPEF ?= $(TOP)/final.spef $(foreach slice,0 1 2 3,u_slice_$(slice)=$(SLICE)/route.spef)
+TOP_CLOCK_OUT ?= $(TOP)
 # $(call top_clock_report,CORNER,LIBRARIES)
 top_clock_report = NETLISTS="$(TOP_CLOCK_NETLISTS)" DESIGN=lutx_top SPEF="$(TOP_CLOCK_SPEF)" LIBS="$(2)" CORNER=$(1) \
-    SDC_FILE=$(TOP_SDC) REPORT=$(TOP)/clock_report_$(1).txt $(call PNR_RUN,scripts/clock_report.tcl,$(TOP)/clock_report_$(1).log)
+    SDC_FILE=$(TOP_SDC) REPORT=$(TOP_CLOCK_OUT)/clock_report_$(1).txt \
+    $(call PNR_RUN,scripts/clock_report.tcl,$(TOP_CLOCK_OUT)/clock_report_$(1).log)
 
 top-clock-report: $(addprefix top-clock-report-,$(CLOCK_CORNERS))
-	@cat $(foreach corner,$(CLOCK_CORNERS),$(TOP)/clock_report_$(corner).txt)
+	@cat $(foreach corner,$(CLOCK_CORNERS),$(TOP_CLOCK_OUT)/clock_report_$(corner).txt)
 
 $(addprefix top-clock-report-,$(CLOCK_CORNERS)): private THREADS := 3
 $(addprefix top-clock-report-,$(CLOCK_CORNERS)): top-clock-report-%: $(TOP_CLOCK_NETLISTS) \

@@ -1,6 +1,13 @@
-# views for chip integration
+# views for chip integration, from the layouts of ECO 1: the ECO slice, and the top of release 1.2
+# with the ECO slice's layout and views
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_SLICE_DB := $(ECO1_SLICE)/final.odb
+HANDOFF_SLICE_SPEF := $(ECO1_SLICE)/final.spef
+HANDOFF_SLICE_VIEWS := $(ECO1_SLICE)/views
+HANDOFF_TOP_LIBS := $(SLOW_LIBS) $(HANDOFF_SLICE_VIEWS)/lutx_slice_ss.lib
+HANDOFF_CLOCK_NETLISTS := $(TOP)/final.v $(ECO1_SLICE)/final.v
+HANDOFF_CLOCK_SPEF := $(TOP)/final.spef $(foreach slice,0 1 2 3,u_slice_$(slice)=$(HANDOFF_SLICE_SPEF))
 
 .PHONY: handoff pin-tables pin-table-self-test
 
@@ -14,16 +21,16 @@ $(SLICE)/route.spef: $(SLICE)/final.odb
 handoff_sdc = INPUT_DB=$(1) SPEF=$(2) LIBS="$(3)" SDC_FILE=$(4) SDC_OUT=$(5) \
     $(call PNR_RUN,scripts/handoff_sdc.tcl,$(5:.sdc=.log))
 
-$(HANDOFF_WORK)/lutx_slice.%.sdc: $(SLICE)/final.odb $(SLICE)/route.spef $(SLICE_SDC_PARTS) $(SLOW_LIBS) scripts/handoff_sdc.tcl
+$(HANDOFF_WORK)/lutx_slice.%.sdc: $(HANDOFF_SLICE_DB) $(HANDOFF_SLICE_SPEF) $(SLICE_SDC_PARTS) $(SLOW_LIBS) scripts/handoff_sdc.tcl
 	mkdir -p $(@D)
-	$(call handoff_sdc,$(SLICE)/final.odb,$(SLICE)/route.spef,$(SLOW_LIBS),constraints/lutx_slice.$*.sdc,$@)
+	$(call handoff_sdc,$(HANDOFF_SLICE_DB),$(HANDOFF_SLICE_SPEF),$(SLOW_LIBS),constraints/lutx_slice.$*.sdc,$@)
 
-$(HANDOFF_WORK)/lutx_top.%.sdc: $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC_PARTS) $(TOP_LIBS) scripts/handoff_sdc.tcl
+$(HANDOFF_WORK)/lutx_top.%.sdc: $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC_PARTS) $(HANDOFF_TOP_LIBS) scripts/handoff_sdc.tcl
 	mkdir -p $(@D)
-	$(call handoff_sdc,$(TOP)/final.odb,$(TOP)/final.spef,$(TOP_LIBS),constraints/lutx_top.$*.sdc,$@)
+	$(call handoff_sdc,$(TOP)/final.odb,$(TOP)/final.spef,$(HANDOFF_TOP_LIBS),constraints/lutx_top.$*.sdc,$@)
 
 # port budgets of each level, a row for each port, mode and clock
-$(HANDOFF_WORK)/lutx_slice.budgets.tsv: $(SLICE)/views/lutx_slice.lef $(HANDOFF_WORK)/lutx_slice.func.sdc \
+$(HANDOFF_WORK)/lutx_slice.budgets.tsv: $(HANDOFF_SLICE_VIEWS)/lutx_slice.lef $(HANDOFF_WORK)/lutx_slice.func.sdc \
     $(HANDOFF_WORK)/lutx_slice.shift.sdc scripts/budget_table.py
 	$(PYTHON) scripts/budget_table.py --lef $< --mode func=$(word 2,$^) --mode shift=$(word 3,$^) --out $@
 
@@ -32,9 +39,11 @@ $(HANDOFF_WORK)/lutx_top.budgets.tsv: $(TOP)/views/lutx_top.lef $(HANDOFF_WORK)/
 	$(PYTHON) scripts/budget_table.py --lef $< --mode func=$(word 2,$^) --mode shift=$(word 3,$^) --out $@
 
 # signal pins of each routed level, held to the freeze table
-$(HANDOFF_WORK)/%.pins.tsv: $(BUILD)/%/final.def freeze/%.floorplan.tsv scripts/pin_table.py
+$(HANDOFF_WORK)/lutx_slice.pins.tsv: $(ECO1_SLICE)/final.def
+$(HANDOFF_WORK)/lutx_top.pins.tsv: $(TOP)/final.def
+$(HANDOFF_WORK)/%.pins.tsv: freeze/%.floorplan.tsv scripts/pin_table.py
 	mkdir -p $(@D)
-	$(PYTHON) scripts/pin_table.py $< --freeze $(word 2,$^) --out $@
+	$(PYTHON) scripts/pin_table.py $(filter %.def,$^) --freeze $< --out $@
 
 pin-tables: $(HANDOFF_WORK)/lutx_slice.pins.tsv $(HANDOFF_WORK)/lutx_top.pins.tsv
 
@@ -57,31 +66,31 @@ pin-table-self-test: $(SLICE)/final.def freeze/lutx_slice.floorplan.tsv scripts/
 # taken while signoff/pending lists it. A report without its table still fails.
 $(HANDOFF_WORK)/lutx_top.clock_ss.txt: CLOCK_LIBS = $(SLOW_LIBS)
 $(HANDOFF_WORK)/lutx_top.clock_ff.txt: CLOCK_LIBS = $(FAST_LIBS)
-$(HANDOFF_WORK)/lutx_top.clock_%.txt: $(TOP_CLOCK_NETLISTS) $(TOP)/final.spef $(SLICE)/route.spef scripts/clock_report.tcl signoff/pending
+$(HANDOFF_WORK)/lutx_top.clock_%.txt: $(HANDOFF_CLOCK_NETLISTS) $(TOP)/final.spef $(HANDOFF_SLICE_SPEF) scripts/clock_report.tcl signoff/pending
 	mkdir -p $(@D)
-	( NETLISTS="$(TOP_CLOCK_NETLISTS)" DESIGN=lutx_top SPEF="$(TOP_CLOCK_SPEF)" LIBS="$(CLOCK_LIBS)" CORNER=$* SDC_FILE=$(TOP_SDC) \
+	( NETLISTS="$(HANDOFF_CLOCK_NETLISTS)" DESIGN=lutx_top SPEF="$(HANDOFF_CLOCK_SPEF)" LIBS="$(CLOCK_LIBS)" CORNER=$* SDC_FILE=$(TOP_SDC) \
 	    REPORT=$@ $(call PNR_RUN,scripts/clock_report.tcl,$(@:.txt=.log)) ) \
 	    || { grep -q 'lie outside the band' $@ && grep -q '^flat_clock_band ' signoff/pending; }
 
 # workload figures and latency from the sign-off's bench check on the RTL, in a folder of its own
 HANDOFF_BENCH := $(HANDOFF_WORK)/bench
-BENCH_INPUTS := $(call design_files,lutx_top) $(wildcard tb/*.sv tests/cases/* models/*.v) designs/lutx_top.json \
-    signoff/lutx_top.toml signoff/lutx_top.limits.toml signoff/lutx_top.bumps.toml
+BENCH_INPUTS := $(ECO1_SRC)/applied.txt $(wildcard tests/cases/* models/*.v) designs/lutx_top-eco1.json \
+    signoff/lutx_top-eco1.toml signoff/lutx_top.common.toml signoff/lutx_top.limits.toml signoff/lutx_top.bumps.toml
 
 $(HANDOFF_BENCH)/report.json: $(BENCH_INPUTS)
-	$(SIGNOFF) run signoff/lutx_top.toml --only bench --out $(HANDOFF_BENCH)
+	$(SIGNOFF) run signoff/lutx_top-eco1.toml --only bench --out $(HANDOFF_BENCH)
 
 # source=name pairs for each level's folder
-HANDOFF_TOP := $(TOP)/final.gds=lutx_top.gds $(TOP)/final.def=lutx_top.def $(TOP)/views/lutx_top.lef=lutx_top.lef \
-    $(foreach corner,ss tt ff,$(TOP)/views/lutx_top_$(corner).lib=lutx_top_$(corner).lib) \
+HANDOFF_TOP := $(ECO1_TOP)/final.gds=lutx_top.gds $(TOP)/final.def=lutx_top.def $(TOP)/views/lutx_top.lef=lutx_top.lef \
+    $(foreach corner,ss tt ff,$(ECO1_TOP)/views/lutx_top_$(corner).lib=lutx_top_$(corner).lib) \
     $(TOP)/final.v=lutx_top.v $(TOP)/final.spef=lutx_top.spef \
     $(foreach name,func.sdc shift.sdc pins.tsv budgets.tsv clock_ss.txt clock_ff.txt,$(HANDOFF_WORK)/lutx_top.$(name)=lutx_top.$(name)) \
     $(TOP)/chains.tsv=lutx_top.chains.tsv freeze/lutx_top.floorplan.tsv=lutx_top.floorplan.tsv \
     signoff/lutx_top.bumps.toml=lutx_top.bumps.toml
-HANDOFF_SLICE := $(SLICE)/final.gds=lutx_slice.gds $(SLICE)/final.def=lutx_slice.def \
-    $(SLICE)/views/lutx_slice.lef=lutx_slice.lef \
-    $(foreach corner,ss tt ff,$(SLICE)/views/lutx_slice_$(corner).lib=lutx_slice_$(corner).lib) \
-    $(SLICE)/final.v=lutx_slice.v $(SLICE)/route.spef=lutx_slice.spef \
+HANDOFF_SLICE := $(ECO1_SLICE)/final.gds=lutx_slice.gds $(ECO1_SLICE)/final.def=lutx_slice.def \
+    $(HANDOFF_SLICE_VIEWS)/lutx_slice.lef=lutx_slice.lef \
+    $(foreach corner,ss tt ff,$(HANDOFF_SLICE_VIEWS)/lutx_slice_$(corner).lib=lutx_slice_$(corner).lib) \
+    $(ECO1_SLICE)/final.v=lutx_slice.v $(HANDOFF_SLICE_SPEF)=lutx_slice.spef \
     $(foreach name,func.sdc shift.sdc pins.tsv budgets.tsv,$(HANDOFF_WORK)/lutx_slice.$(name)=lutx_slice.$(name)) \
     $(SLICE)/chains.tsv=lutx_slice.chains.tsv freeze/lutx_slice.floorplan.tsv=lutx_slice.floorplan.tsv
 HANDOFF_DOCS := doc/integration.rst=integration.rst doc/budgets.rst=budgets.rst

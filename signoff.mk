@@ -2,8 +2,10 @@
 .PHONY: signoff signoff-summary signoff-summary-self-test
 
 SIGNOFF_RESULTS := $(BUILD)/signoff_results
-SIGNOFF_LEVELS := lutx_slice lutx_top
-SIGNOFF_BUILD := slice slice-route slice-gds slice-views top top-route top-gds
+# configurations in pairs that run side by side, each pair after the one before it
+SIGNOFF_PAIRS := lutx_slice+lutx_slice-eco1 lutx_top+lutx_top-eco1
+SIGNOFF_LEVELS := $(subst +, ,$(SIGNOFF_PAIRS))
+SIGNOFF_BUILD := slice slice-route slice-gds slice-views top top-route top-gds eco1
 
 # own checks and their self-tests as KEY=TARGET; a failing check whose key is a row of
 # signoff/pending counts as open
@@ -15,7 +17,10 @@ SIGNOFF_CHECKS := slice_scan_shift=slice-scan-shift top_scan_shift=top-scan-shif
     four_state_self_test=four-state-self-test four_state_final_self_test=four-state-final-self-test \
     flat_timing_self_test=flat-timing-self-test vt_share_self_test=vt-share-self-test \
     floorplan_self_test=floorplan-check-self-test slice_clock_band_self_test=slice-clock-report-self-test \
-    freeze_self_test=freeze-check-self-test summary_self_test=signoff-summary-self-test
+    freeze_self_test=freeze-check-self-test summary_self_test=signoff-summary-self-test \
+    eco1_slice_scan_shift=eco1-slice-scan-shift eco1_top_scan_shift=eco1-top-scan-shift \
+    eco1_four_state_final=eco1-four-state-final eco1_flat_timing=eco1-flat-timing eco1_flat_clock_band=eco1-top-clock-report \
+    eco1_freeze=eco1-freeze-check
 signoff_key = $(firstword $(subst =, ,$(1)))
 signoff_target = $(lastword $(subst =, ,$(1)))
 
@@ -30,17 +35,19 @@ signoff_summary = $(PYTHON) scripts/signoff_summary.py --results $(SIGNOFF_RESUL
     --runs $(foreach level,$(SIGNOFF_LEVELS),$(level)=$(BUILD)/signoff/$(level)) \
     --checks $(foreach check,$(SIGNOFF_CHECKS),$(call signoff_key,$(check))) --report $(SIGNOFF_RESULTS)/summary.txt
 
-# The whole runs go one after the other, because the top's levels check reads the slice's run.
-# Each writes its figures to runs/signoff.csv, which later runs and CI compare with.
-# The own checks run each in a make of its own, one at a time, so that no two makes remake one stamp.
+# The two slices' whole runs go side by side, and then the two tops', because a top's levels
+# check reads its slice's run. Each writes its figures to runs/signoff.csv, which later runs and
+# CI compare with. The own checks run each in a make of its own, one at a time, so that no two
+# makes remake one stamp.
+signoff_run = $(call signoff_item,$(1),$(SIGNOFF) run signoff/$(1).toml --record -j $(THREADS) \
+    --out $(BUILD)/signoff/$(1) 2> $(SIGNOFF_RESULTS)/$(1).err)
 signoff:
 	rm -rf $(SIGNOFF_RESULTS)
 	mkdir -p $(SIGNOFF_RESULTS)
 	@echo "signoff: build"
 	@{ $(MAKE) --no-print-directory $(SIGNOFF_BUILD); } > $(SIGNOFF_RESULTS)/build.log 2>&1; \
 	    echo "exit $$?" > $(SIGNOFF_RESULTS)/build.status; echo "signoff: build $$(cat $(SIGNOFF_RESULTS)/build.status)"
-	@$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_item,$(level),$(SIGNOFF) run signoff/$(level).toml --record -j $(THREADS) \
-	    --out $(BUILD)/signoff/$(level) 2> $(SIGNOFF_RESULTS)/$(level).err);)
+	@$(foreach pair,$(SIGNOFF_PAIRS),$(foreach level,$(subst +, ,$(pair)),$(call signoff_run,$(level)) &) wait;)
 	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_item,$(call signoff_key,$(check)), \
 	    $(MAKE) --no-print-directory -k $(call signoff_target,$(check)));)
 	$(signoff_summary)

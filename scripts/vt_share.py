@@ -72,7 +72,7 @@ def count(path):
 
 
 def report(levels, limit):
-    lines = [f"{'level':<12} {'cells':>7} {'LVT':>7} {'RVT':>7} {'SLVT':>7} {'SLVT share':>10}  {'limit':>5}  result"]
+    lines = [f"{'level':<16} {'cells':>7} {'LVT':>7} {'RVT':>7} {'SLVT':>7} {'SLVT share':>10}  {'limit':>5}  result"]
     notes = []
     ok = True
     for level, path in levels:
@@ -80,7 +80,7 @@ def report(levels, limit):
         share = 100.0 * counts["SLVT"] / cells
         passed = share <= limit
         ok = ok and passed
-        lines.append(f"{level:<12} {cells:>7} {counts['LVT']:>7} {counts['RVT']:>7} {counts['SLVT']:>7} "
+        lines.append(f"{level:<16} {cells:>7} {counts['LVT']:>7} {counts['RVT']:>7} {counts['SLVT']:>7} "
                      f"{share:>9.1f}%  {limit:>4.0f}%  {'pass' if passed else 'FAIL'}")
         notes.append(f"{level}: {path}, {counts['physical']} taps, fillers and decaps and "
                      f"{sum(others.values())} macros and blocks ({', '.join(sorted(others)) or 'none'}) left out")
