@@ -64,7 +64,7 @@ $(ECO1_SLICE)/final.odb $(ECO1_SLICE)/final.def $(ECO1_SLICE)/final.v $(ECO1_SLI
 ECO1_SLICE_VIEWS := $(ECO1_SLICE)/views/lutx_slice.lef $(foreach corner,ss tt ff,$(ECO1_SLICE)/views/lutx_slice_$(corner).lib)
 eco1-slice-gds: $(ECO1_SLICE)/final.gds
 eco1-slice-views: $(ECO1_SLICE_VIEWS)
-eco1-top-gds: $(ECO1)/lutx_top/final.gds
+eco1-top-gds: $(ECO1)/lutx_top/final.gds $(ECO1)/lutx_top/final.def
 eco1: eco1-src eco1-slice-synth eco1-slice-route eco1-slice-gds eco1-slice-views eco1-top-gds eco1-top-views
 
 $(ECO1_SLICE)/gds.stamp: $(ECO1_SLICE)/final.def flow/common/gds.py $(LEF_FILES) $(SLICE_GDS_CELLS) FORCE
@@ -93,8 +93,13 @@ $(ECO1_SLICE)/views/lutx_slice_%.lib: $(ECO1_SLICE)/views.stamp
 	INPUT_DB=$(ECO1_SLICE)/final.odb VIEW_LIBS="$(VIEW_LIBS)" VIEW_CORNER=$* VIEW_OUT=$@ SDC_FILE=$(SLICE_SDC) \
 	    $(call PNR_RUN,$(SLICE_FLOW)/views.tcl,$(ECO1_SLICE)/views_$*.log)
 
-# the top of release 1.2 with the ECO slice's layout
+# the top of release 1.2 with the ECO slice's layout; its DEF is the released one, copied so that
+# sign-off's [frozen] table can hold it to the release database
 ECO1_TOP := $(ECO1)/lutx_top
+
+$(ECO1_TOP)/final.def: $(TOP)/final.def
+	mkdir -p $(@D)
+	cp $< $@
 ECO1_TOP_GDS_FILES := $(SLICE_GDS_CELLS) $(ECO1_SLICE)/final.gds
 
 $(ECO1_TOP)/gds.stamp: $(TOP)/final.def flow/common/gds.py $(TOP_LEFS) $(ECO1_TOP_GDS_FILES) FORCE

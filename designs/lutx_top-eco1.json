@@ -80,7 +80,8 @@
       "+test=lanes",
       "+test=reset",
       "+test=ring_reset",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=ovq"
     ]
   },
   "macros": [

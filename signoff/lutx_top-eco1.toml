@@ -6,7 +6,7 @@ design = "designs/lutx_top-eco1.json"
 
 [files]
 synth = "build/lutx_top/synth.v"
-def = "build/lutx_top/final.def"
+def = "build/eco1/lutx_top/final.def"
 gds = "build/eco1/lutx_top/final.gds"
 
 [[macro]]
@@ -26,3 +26,14 @@ reason = "the ECO changes only the slices: the top's netlist and placement stay 
 [[goal]]
 figure = "power_mw"
 max = 250.0
+
+# faults of the slices' overflow-queue clock gates, each patch applied last to the ECO's sources
+[[fault]]
+name = "ovq_gate_write_only"
+build = "make eco1-src ECO1_FAULT=eco/faults/ovq_gate_write_only.patch"
+fails = "bench:run/test=ovq"
+
+[[fault]]
+name = "ovq_gate_late"
+build = "make eco1-src ECO1_FAULT=eco/faults/ovq_gate_late.patch"
+fails = "bench:run/test=ovq"
