@@ -343,5 +343,5 @@ if {[file exists $stage_dir/place_congestion.rpt]} {
     set short [regexp -all {violation type} [read $report]]
     close $report
 }
-puts $summary "trial global route: $short crowded gcells"
+puts $summary "trial global route: $short gcell edges over the capacity that the routing settings leave"
 close $summary

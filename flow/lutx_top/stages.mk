@@ -212,8 +212,9 @@ $(TOP)/views/lutx_top_%.lib: $(TOP)/views.stamp
 	INPUT_DB=$(TOP)/final.odb VIEW_LIBS="$(VIEW_LIBS)" VIEW_CORNER=$* VIEW_OUT=$@ SDC_FILE=$(TOP_SDC) \
 	    $(call PNR_RUN,$(TOP_FLOW)/views.tcl,$(TOP)/views_$*.log)
 
-# picture of the routed top for the README, small enough to commit
+# picture of the whole routed top for the README, small enough to commit: the slices as their
+# abstracts and the register files along the north edge
 top-routed-picture: $(TOP)/final.def flow/common/routed_picture.tcl
-	DEF_FILE=$(TOP)/final.def LEF_FILES="$(TOP_LEFS)" IMAGE=runs/lutx_top_routed.png IMAGE_WIDTH=1400 \
-	    IMAGE_AREA="0 180 477.36 265.68" QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(TOP)/final.def LEF_FILES="$(TOP_LEFS)" IMAGE=runs/lutx_top_routed.png IMAGE_WIDTH=900 \
+	    IMAGE_AREA="0 0 477.36 265.68" QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit flow/common/routed_picture.tcl > $(TOP)/routed_picture.log 2>&1
