@@ -272,12 +272,13 @@ CI_JOBS ?= 8
 ci:
 	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-function ci-layout signoff-summary-self-test
 
-ci-function: ci-top-function ci-slice-function
+ci-function: ci-top-function ci-slice-function ci-top-eco1-function ci-slice-eco1-function
 
 ci-layout: slice slice-route slice-gds slice-views top top-route top-gds \
     ci-slice-early ci-top-early ci-slice-layout \
     floorplan-check floorplan-check-self-test flow-gate freeze-check freeze-check-self-test bump-sources-check slice-chains \
-    top-chains top-chains-self-test slice-equiv slice-equiv-self-test top-equiv top-equiv-self-test
+    top-chains top-chains-self-test slice-equiv slice-equiv-self-test top-equiv top-equiv-self-test \
+    eco1-slice-route eco1-flow-gate eco1-slice-equiv
 
 # The function runs read the layout of their level where there is one, so they start first and the
 # stages that write what they read wait for them: the slice's route for the slice's run, and the
@@ -292,6 +293,22 @@ $(CI_OUT)/slice_function.status: $(SLICE)/synth.v FORCE
 	mkdir -p $(@D)
 	$(SIGNOFF) run signoff/lutx_slice.toml --only lock,design,bench -j $(THREADS) \
 	    --out $(CI_OUT)/slice_function > $(CI_OUT)/slice_function.log 2>&1; echo "exit $$?" > $@
+
+# ECO 1: the function checks of its configurations on the patched sources, mutants of the patched
+# slice among them
+$(CI_OUT)/top_eco1_function.status: $(ECO1_SRC)/applied.txt FORCE
+	mkdir -p $(@D)
+	$(SIGNOFF) run signoff/lutx_top-eco1.toml --only lock,design,bench -j $(THREADS) \
+	    --out $(CI_OUT)/top_eco1_function > $(CI_OUT)/top_eco1_function.log 2>&1; echo "exit $$?" > $@
+
+$(CI_OUT)/slice_eco1_function.status: $(ECO1_SRC)/applied.txt FORCE
+	mkdir -p $(@D)
+	$(SIGNOFF) run signoff/lutx_slice-eco1.toml --only lock,design,bench,mutants -j $(THREADS) \
+	    --out $(CI_OUT)/slice_eco1_function > $(CI_OUT)/slice_eco1_function.log 2>&1; echo "exit $$?" > $@
+
+ci-top-eco1-function ci-slice-eco1-function: ci-%-eco1-function: $(CI_OUT)/%_eco1_function.status
+	@cat $(CI_OUT)/$*_eco1_function.log
+	@grep -q -x 'exit 0' $<
 
 ifneq ($(filter ci-function ci-top-function ci-slice-function,$(MAKECMDGOALS)),)
 $(SLICE)/views.stamp: | $(CI_OUT)/top_function.status
