@@ -44,3 +44,9 @@ proc extract_for_timing {rules} {
 proc route_nets_on_layers {nets layers} {
     set_net_routing -layers $layers $nets
 }
+
+# Timing repair that moves no placed cell and does not place a crowded die again, for an ECO on a
+# routed database; new cells are legalized afterwards.
+proc repair_timing_in_place {args} {
+    repair_timing {*}$args -skip_cell_moves -skip_placing_again
+}
