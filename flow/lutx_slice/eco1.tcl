@@ -460,12 +460,12 @@ set margin 5
 set repaired 0
 global_route -start_incremental
 if {[eco_worst_slack max] < $margin} {
-    repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_gate_cloning -skip_cell_moves \
-        -skip_placing_again -skip_last_gasp -match_cell_footprint
+    repair_timing_in_place -setup -setup_margin $margin -skip_buffer_removal -skip_gate_cloning -skip_last_gasp \
+        -match_cell_footprint
     incr repaired
 }
 if {[eco_worst_slack min] < $margin} {
-    repair_timing -hold -hold_margin $margin -match_cell_footprint -skip_cell_moves -skip_placing_again
+    repair_timing_in_place -hold -hold_margin $margin -match_cell_footprint
     incr repaired
 }
 detailed_placement
