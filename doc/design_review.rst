@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began. The review worked concrete cases through the plan and recomputed its budgets. A second review of the plan added the cases DR-13 to DR-15. The revision after release 1.0 added DR-16 to DR-20, and a review of the revised plan and its RTL, which worked the cuts, the long hop and the gated clocks on the placed netlist, added DR-21 to DR-25. Each row gives the failing case, its severity, the fix now in the specification or the plan, and the test or run that covers it. Test names are bench runs (``+test=NAME``) as listed in the Verification plan, and run names are records in ``runs/``.
+The plan was reviewed against the requirements before design work began. The review worked concrete cases through the plan and recomputed its budgets. A second review of the plan added the cases DR-13 to DR-15. The revision after release 1.0 added DR-16 to DR-20, and a review of the revised plan and its RTL, which worked the cuts, the long hop and the gated clocks on the placed netlist, added DR-21 to DR-25. The review of ECO 1, the overflow-queue clock gating after release 1.2, added DR-26 to DR-28. Each row gives the failing case, its severity, the fix now in the specification or the plan, and the test or run that covers it. Test names are bench runs (``+test=NAME``) as listed in the Verification plan, and run names are records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,18 @@ The plan was reviewed against the requirements before design work began. The rev
      - The plan referred to a run record of the restructured top's placement that did not exist.
      - The record is written with the cut table and the placed timing of the long hop.
      - ``runs/top-restructure-1.rst``.
+   * - DR-26
+     - high (claimed)
+     - The lock check was said to fail on an ECO configuration that includes the level's locked limits rather than a limits file of its own name, and the ECO's power targets were said to belong under the lock.
+     - Not a fault. ``signoff run --only lock`` on ``lutx_slice-eco1`` and ``lutx_top-eco1``, each including its level's locked limits unchanged, passes 2 of 2 items. The power bounds are the ECO's own targets and stand as goals in its configuration.
+     - ``signoff run --only lock`` on both ECO configurations in CI.
+   * - DR-27
+     - medium
+     - Repairing the ECO as the top's repair stage does (every filler removed, setup and hold repair with a 10 ps margin, then a whole-block detailed placement) moves start cells. A write-data path into a macro with 12 ps of hold at FF falls to 7 ps when the macro's clock arrives 5 ps later, a hold buffer goes into the 8 um pin channel, and legalizing shifts a start cell. Setup repair can also remove a start buffer, and the leaf buffer that fed each macro's ``clk`` drives nothing once the gate takes its clock from above it.
+     - Every start cell is locked before the stage, fillers are put back wherever no new cell stands, and repair runs only where an end misses its margin, with buffer removal and cell moves off and sizes kept within their footprint. Each leaf buffer stays as its gate's driver, so no buffer is removed.
+     - ``frozen`` in the whole run of ``lutx_slice-eco1``, and the counts of cells added, resized, moved and removed in the ECO's run record.
+   * - DR-28
+     - low
+     - The plan said that the macro clocks stop in reset. At the first edge of the slice's reset a write or read can still complete on the old values, because the enable is registered logic.
+     - The plan states it, and that the ring reset does not reach the queue.
+     - The ECO bench's reset runs with the overflow queue holding entries and an access in the first cycle after each reset.

@@ -119,7 +119,7 @@ Port           Edge       Layer Use
 
 ``clk`` enters at the centre of the north edge and reaches each slice at the middle of its pin row. ``ring_clk`` enters low on the west edge, beside the ring input. The crossings between the two clocks lie inside the block and are synchronized there, so the chip does not relate them. Clocks are propagated in the timing views, so the arcs from ``clk`` and ``ring_clk`` include the block's insertion delay.
 
-Each register file of the operand queue has its write clock gated by its write enable and its read clock by its read enable. The 32 gates (``ICGx4_ASAP7_75t_L``) stand in the first rows below the row of files, and each is fed from the ``clk`` tree through a buffer at a point whose arrival is 0.7 of the registers' mean insertion delay at SS, so that the enables from the shared queue control still reach the gates in time. The gates' test enable is ``scan_en``, so every file is clocked on every edge in the shift mode. A file's read data must hold while its read clock is stopped, because the head of the queue is taken from it between reads, and the memory that replaces the empty cell at chip assembly must do the same. The overflow-queue SRAMs in the slices have free clocks.
+Each register file of the operand queue has its write clock gated by its write enable and its read clock by its read enable. The 32 gates (``ICGx4_ASAP7_75t_L``) stand in the first rows below the row of files, and each is fed from the ``clk`` tree through a buffer at a point whose arrival is 0.7 of the registers' mean insertion delay at SS, so that the enables from the shared queue control still reach the gates in time. The gates' test enable is ``scan_en``, so every file is clocked on every edge in the shift mode. A file's read data must hold while its read clock is stopped, because the head of the queue is taken from it between reads, and the memory that replaces the empty cell at chip assembly must do the same. In release 1.2 the overflow-queue SRAMs in the slices have free clocks. ECO 1 gates each of them by its own enable, with the test pin on ``scan_en``, so that in the shift mode every macro is clocked on every edge. The memory that replaces the empty cell at chip assembly must hold its read data on a cycle without a clock edge, as it does on a cycle without ``ce_in``. The views handed off by ``make handoff`` come from the ECO's layouts.
 
 The insertion delay below runs from each clock pin to the clock pins of the registers, midway between the early and the late arrival. It was measured flat on the release build (``release-3``), with the routed slice in each of the four instances and the flow's parasitics of both levels, one corner a session. The skew is the spread of the arrivals over the registers named.
 

@@ -122,10 +122,23 @@ The chip's bump map is not known to the block, so the drop analysis of the top a
 Clocking
 --------
 
-``clk`` enters at the centre of the north edge of the top and at the middle of each slice's pin row. Each operand-queue register file has its write clock gated by its write enable and its read clock by its read enable, through the clock-gate wrapper with the test pin on ``scan_en``. A file's read data holds while its read clock is stopped, so the head of the queue stays valid between reads. The queue is empty whenever a register-file write port is free. With free clocks the sixteen files drew 117.5 mW of clock-pin energy in the top's sign-off power, and the drop reached 5.28% on VDD at a file. Gated, they draw 2.1 mW, and the drop is 1.54% on VDD, worst at a slice's supply pins (``runs/top-restructure-1.rst``). The tap-cell halos leave no rows beside a file's clock pins, so each pair of gates stands in the first row below its file, about 28 um from the pins, and a gate of four times the wrapper's drive strength is put in its place during placement, because the wrapper's gate over that wire gives about 225 ps of slew against the pin's limit of 60 ps. The 32 gated clock nets run in the files' pin channels. The overflow-queue SRAMs in the slices keep free clocks in this release, because the slice is signed off with them. Inside the slice, the overflow-queue macros' clock pins hang on the register tree, and ``ring_clk`` has a tree of its own. The slice's insertion delay is about 260 ps at SS, with a spread of 25 ps over 7,036 registers.
+``clk`` enters at the centre of the north edge of the top and at the middle of each slice's pin row. Each operand-queue register file has its write clock gated by its write enable and its read clock by its read enable, through the clock-gate wrapper with the test pin on ``scan_en``. A file's read data holds while its read clock is stopped, so the head of the queue stays valid between reads. The queue is empty whenever a register-file write port is free. With free clocks the sixteen files drew 117.5 mW of clock-pin energy in the top's sign-off power, and the drop reached 5.28% on VDD at a file. Gated, they draw 2.1 mW, and the drop is 1.54% on VDD, worst at a slice's supply pins (``runs/top-restructure-1.rst``). The tap-cell halos leave no rows beside a file's clock pins, so each pair of gates stands in the first row below its file, about 28 um from the pins, and a gate of four times the wrapper's drive strength is put in its place during placement, because the wrapper's gate over that wire gives about 225 ps of slew against the pin's limit of 60 ps. The 32 gated clock nets run in the files' pin channels. Inside the slice, the overflow-queue macros' clock pins hang on the register tree, and ``ring_clk`` has a tree of its own. Release 1.2 signed off the slice with free clocks on these macros. ECO 1 gates each of them through the clock-gate wrapper, enabled by the macro's own enable (``queue_write || read_start``), with the test pin on ``scan_en`` (section ECO 1). The slice's insertion delay is about 260 ps at SS, with a spread of 25 ps over 7,036 registers.
 
 RTL freeze
 ----------
 
 The RTL is frozen as it stands at commit d54da6f, the last commit that changed ``rtl/`` or ``models/``. The pin assignment, the outline and the macro places of both levels were saved at freeze in ``freeze/lutx_slice.floorplan.tsv`` and ``freeze/lutx_top.floorplan.tsv``. ``make freeze-snapshot`` wrote them from the routed DEFs of a clean build, and ``make freeze-check``, which CI runs, holds every later layout to them. After freeze an RTL change needs a reason from a report, a review finding or a failing test, given in a run record, and a change of the tables needs the same. The restructure of the operand queue after release 1.0 renamed the sixteen register files from ``g_ram[i].u_ram.u_macro`` to ``g_bank[i].u_bank.u_ram.u_macro``, so the top's table was written again from the release build. Its 16 macro rows changed their names only, and every place, orientation, pin and the outline are as frozen.
 
+
+ECO 1
+-----
+
+ECO 1 gates the clocks of the slice's four overflow-queue SRAMs, which run free in release 1.2. Each ``fakeram7_64x256`` is counted at its locked 3.0 mW plus the energy of its clock pin at every edge, 6.74 mW in all, while the workload writes the queue in five beats of 1,827 cycles. ``lutx_ovq_ram`` takes ``scan_en`` and drives the macro's ``clk`` through the clock-gate wrapper, enabled by the macro's own enable (``queue_write || read_start``), with the test pin on ``scan_en``. The macro already holds ``rd_out`` on a cycle without ``ce_in``, so read data behaves as in release 1.2, and no port changes.
+
+Release 1.2 is signed off, and its RTL, testbench, scripts, pins and outlines are frozen, so make rebuilds it exactly. The RTL change and the testbench additions are patches in ``eco/``, which make applies to a copy of the frozen sources (``make eco1-src``). The patched RTL is synthesized on its own, and the ECO's final netlist is proved equal to that netlist, the gate as an enable.
+
+The ECO is a scripted stage on the routed slice of release 1.2 (``flow/lutx_slice/eco1.tcl``), not a new placement. Every start cell is locked, and the fillers are recorded and put back at the end wherever no new cell stands. Each gate keeps the patched RTL's name (``g_queue[i].u_ram.u_gate.u_icg``) and stands in the nearest free sites west of its macro's ``clk`` pin, which is on M4 at the macro's north-west corner, outside the macro's halo. The leaf buffer that fed the macro stays and drives the gate's clock pin. The gate delays the macro's clock by 30 to 50 ps at SS, so the leaf buffer's input moves one level up the tree, to the input net of the buffer that drove it, and the gate and the leaf buffer take the sizes whose arrival at the macro comes closest to that of release 1.2. The choice is made on estimated wires, and again with the difference that the routed wires show. Only the nets whose pins change lose their wires before the router runs. Repair runs only where an end misses its margin of 5 ps, with buffer removal and cell moves off and sizes kept within their footprint.
+
+The gate's enable and test pin are checked against the gate's own clock, which arrives before the macro's by the gate's delay. The enable is taken ahead of the buffer that drives the macros' enable net, and the test pin from the port's buffer of ``scan_en``, each through a buffer of its own, because the gate's setup time at these pins grows with their slew over the 150 um column. In shift, ``scan_en`` opens every gate, so the macros see the clocks of release 1.2. From the second edge of the slice's reset ``queue_write`` and ``read_start`` are low, so the macro clocks stop. At the first edge a write or read can still complete on the old values, as in release 1.2. The ring reset does not reach the queue. The first enabled edge after either reset ends writes or reads normally.
+
+The top's netlist, placement and routing are those of release 1.2. Its GDS merges the ECO slice's GDS, and its timing reads the ECO slice's views. The ECO slice's abstract is equal to that of release 1.2. Each level has an ECO configuration of sign-off (``lutx_slice-eco1`` and ``lutx_top-eco1``), which includes that level's locked limits unchanged, holds the layout to its release 1.2 database under ``[frozen]`` and adds the ECO's power target as a goal: at most 43.0 mW for the slice and at most 250 mW for the top with its slices, at the workload.
