@@ -59,11 +59,12 @@ SLICE_EQUIV ?= $(SLICE)/equiv
 SLICE_EQUIV_DB ?= $(SLICE)/final.odb
 SLICE_EQUIV_NETLIST ?= $(SLICE_EQUIV)/layout.v
 SLICE_EQUIV_HINTS ?= $(SLICE)/synth_stages
+SLICE_EQUIV_RTL ?= $(SLICE_RTL)
 
 slice-equiv: $(SLICE_EQUIV)/verdict.txt
 slice-equiv-self-test: $(SLICE_EQUIV)/planted_verdict.txt
 
-$(SLICE_EQUIV)/equiv.stamp: $(SLICE_RTL) $(SLICE_EQUIV_DB) $(SLOW_LIBS) tools/equiv.mk tools/equiv/lutx_slice.yaml FORCE
+$(SLICE_EQUIV)/equiv.stamp: $(SLICE_EQUIV_RTL) $(SLICE_EQUIV_DB) $(SLOW_LIBS) tools/equiv.mk tools/equiv/lutx_slice.yaml FORCE
 	$(call stamp,$(EQUIV_VERSION) $(SYNTH_VERSION) $(PNR_VERSION) threads=$(THREADS) layout=$(SLICE_EQUIV_DB))
 
 $(SLICE_EQUIV)/layout.v: $(SLICE_EQUIV)/equiv.stamp
@@ -76,7 +77,7 @@ $(SLICE_EQUIV)/in/netlist.v: $(SLICE_EQUIV_NETLIST)
 
 $(SLICE_EQUIV)/in/reference.v: $(SLICE_EQUIV)/equiv.stamp
 	mkdir -p $(@D)
-	$(call EQUIV_REF,lutx_slice,$@,$(SLICE_EQUIV)/reference.log,,$(SLICE_RTL))
+	$(call EQUIV_REF,lutx_slice,$@,$(SLICE_EQUIV)/reference.log,,$(SLICE_EQUIV_RTL))
 
 $(SLICE_EQUIV)/job.yaml: $(SLICE_EQUIV)/equiv.stamp
 	$(call equiv_job,lutx_slice,netlist.v,report,$(SLICE_EQUIV_HINTS)) > $@
