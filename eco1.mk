@@ -110,9 +110,10 @@ $(ECO1_TOP)/final.gds: $(ECO1_TOP)/gds.stamp
 	    -rd lef_files="$(TOP_LEFS)" -rd gds_files="$(ECO1_TOP_GDS_FILES)" -rd allow_empty="fakeram7_64x256|fakeregfile_64x64" \
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt > $(ECO1_TOP)/gds.log 2>&1 || { tail -20 $(ECO1_TOP)/gds.log; exit 1; }
 
-# the ECO's final netlist against the patched RTL, and the same proof on a planted fault
+# the ECO's final netlist against the patched RTL, and the same proof on a planted fault; the
+# patched RTL is named for the proof alone, so that the released slice's stages keep their sources
 .PHONY: eco1-slice-equiv eco1-slice-equiv-self-test eco1-flow-gate
-ECO1_EQUIV := SLICE_EQUIV=$(ECO1_SLICE)/equiv SLICE_EQUIV_DB=$(ECO1_SLICE)/final.odb SLICE_RTL="$(ECO1_SLICE_RTL)" \
+ECO1_EQUIV := SLICE_EQUIV=$(ECO1_SLICE)/equiv SLICE_EQUIV_DB=$(ECO1_SLICE)/final.odb SLICE_EQUIV_RTL="$(ECO1_SLICE_RTL)" \
     SLICE_EQUIV_HINTS=$(ECO1_SLICE)/synth_stages
 
 eco1-slice-equiv: $(ECO1_SLICE)/final.odb $(ECO1_SLICE)/synth.v
