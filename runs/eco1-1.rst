@@ -43,4 +43,6 @@ drop on VDD, slice               0.575%          0.575%
 drop on VSS, slice               0.584%          0.584%
 ================================ =============== ===============
 
+The whole sign-off of ``lutx_top-eco1`` in the same working build, with the ECO slice's views and GDS and without a ``lutx_slice-eco1`` run under ``build/signoff``, passed 26 checks, among them slack (setup +24.2 ps at SS, hold +13.0 ps at FF, as in release 1.2), drc and lvs on the GDS with the ECO slices merged, and faults. It failed ``power``, ``ir``, ``levels`` and ``goals``, which need the slice's run, ``record``, which has no row yet, and ``frozen``, because its start was the layout file itself. The ECO top now reads a copy of the released DEF.
+
 Unchecked here: the whole sign-off of ``lutx_top-eco1`` with a passing slice run, so the top's power with the ECO slices is not yet measured (about 247 mW by four slices of 41.58 mW), and ``make signoff`` from a clean checkout.

@@ -42,7 +42,7 @@ One rule of the plan is not met, and it is not a sign-off item. At 6 of the 93 c
 
 ECO 1 gates the clocks of the slice's four overflow-queue SRAMs, which run free in release 1.2 (`doc/plan.rst`, section ECO 1). The released RTL, testbench, scripts, pins and outlines stay as they are, and make rebuilds release 1.2 exactly; the RTL change and the testbench cases are patches in `eco/`, which make applies to a copy (`make eco1`), and `flow/lutx_slice/eco1.tcl` is the scripted stage on the routed slice. Each level has a sign-off configuration of its own, `lutx_slice-eco1` and `lutx_top-eco1`, with the level's locked limits, a `[frozen]` table against the release 1.2 database and the power target as a goal.
 
-**ECO 1 is not signed off yet.** No `make signoff` of all four configurations from a clean checkout has run. In the session's working build, the whole sign-off of `lutx_slice-eco1` passed every layout, timing, power and equivalence check: setup +4.1 ps at SS (release 1.2: +10.5 ps), hold +10.5 ps at FF, power 41.58 mW at the workload against the target of 43.0 mW (release 1.2: 56.05 mW), drop 0.575% and 0.584%, and `frozen` with 6 cells added, 2 resized and none moved or removed. That run failed `coverage`, because it started before the testbench patch existed, and `record`, because `runs/signoff.csv` has no row for it yet. The function checks of both ECO configurations then passed with the patch (mutants 28 of 30 and 19 of 20 for the slice, 28 of 30 and 17 of 20 for the top, coverage 100%), and the three planted gate faults were caught. The top with the ECO slices has not had a whole passing run; its power is expected near 247 mW against the target of 250 mW. The figures are in `runs/eco1-1.rst`. `make handoff` now builds from the ECO's layouts.
+**ECO 1 is not signed off yet.** No `make signoff` of all four configurations from a clean checkout has run. In the session's working build, the whole sign-off of `lutx_slice-eco1` passed every layout, timing, power and equivalence check: setup +4.1 ps at SS (release 1.2: +10.5 ps), hold +10.5 ps at FF, power 41.58 mW at the workload against the target of 43.0 mW (release 1.2: 56.05 mW), drop 0.575% and 0.584%, and `frozen` with 6 cells added, 2 resized and none moved or removed. That run failed `coverage`, because it started before the testbench patch existed, and `record`, because `runs/signoff.csv` has no row for it yet. The function checks of both ECO configurations then passed with the patch (mutants 28 of 30 and 19 of 20 for the slice, 28 of 30 and 17 of 20 for the top, coverage 100%), and the three planted gate faults were caught. The top with the ECO slices has not had a whole passing run: its whole sign-off passed 26 checks, timing among them at +24.2 ps setup and +13.0 ps hold as in release 1.2, and failed power, drop, levels and goals for want of the slice's run, record, and frozen (since mended). Its power is expected near 247 mW against the target of 250 mW. The figures are in `runs/eco1-1.rst`. `make handoff` now builds from the ECO's layouts.
 
 ## Documents
 
