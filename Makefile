@@ -149,6 +149,11 @@ CLOSING_FLOW := $(COMMON_FLOW) flow/common/closing.tcl $(SLICE_FLOW)/corners.tcl
 export FAST_LIBS
 $(SLICE)/%.odb: export SHIFT_SDC_FILE := constraints/lutx_slice.shift.sdc
 
+# The top's stages set their libraries, the slice's views among them, for every prerequisite that
+# make builds for them, so every slice target names the kit's libraries itself.
+$(SLICE)/% $(BUILD)/eco1/lutx_slice/% $(BUILD)/eco2/lutx_slice/%: export SLOW_LIBS := $(SLOW_LIBS)
+$(SLICE)/% $(BUILD)/eco1/lutx_slice/% $(BUILD)/eco2/lutx_slice/%: export FAST_LIBS := $(FAST_LIBS)
+
 # A stage that is asked for by its DEF, as the GDS asks for final.def, runs with the same settings.
 $(SLICE)/%.def: export SDC_FILE := $(SLICE_SDC)
 $(SLICE)/%.def: export SHIFT_SDC_FILE := constraints/lutx_slice.shift.sdc
@@ -234,6 +239,7 @@ $(SLICE)/final.v: $(SLICE)/final.odb flow/common/netlist.tcl
 -include flow/lutx_top/stages.mk
 include tools/equiv.mk
 include eco1.mk
+include eco2.mk
 include checks.mk
 include eco1_checks.mk
 include signoff.mk
