@@ -100,7 +100,7 @@ $(SLICE_EQUIV)/planted_verdict.txt: $(SLICE_EQUIV)/in/planted.v $(SLICE_EQUIV)/i
 TOP_EQUIV ?= $(TOP)/equiv
 TOP_EQUIV_DB ?= $(TOP)/final.odb
 TOP_EQUIV_NETLIST ?= $(TOP_EQUIV)/layout.v
-TOP_EQUIV_RTL := $(TOP_RTL) rtl/lutx_slice.sv
+TOP_EQUIV_RTL ?= $(TOP_RTL) rtl/lutx_slice.sv
 TOP_EQUIV_TIE_SCAN ?= no
 
 top-equiv: $(TOP_EQUIV)/verdict.txt
