@@ -134,6 +134,15 @@ top-gds: $(TOP)/final.gds
 $(TOP)/%.odb: export FAST_LIBS := $(TOP_FAST_LIBS)
 $(TOP)/%.odb: export SHIFT_SDC_FILE := constraints/lutx_top.shift.sdc
 
+# A stage that is asked for by its DEF, as the GDS asks for final.def, runs with the same settings.
+$(TOP)/%.def: export SDC_FILE := $(TOP_SDC)
+$(TOP)/%.def: export DONT_USE := $(PNR_DONT_USE)
+$(TOP)/%.def: export STAGE_DIR := $(TOP)
+$(TOP)/%.def: export SLOW_LIBS := $(TOP_LIBS)
+$(TOP)/%.def: export LEF_FILES := $(TOP_LEFS)
+$(TOP)/%.def: export FAST_LIBS := $(TOP_FAST_LIBS)
+$(TOP)/%.def: export SHIFT_SDC_FILE := constraints/lutx_top.shift.sdc
+
 # scan chains by location, through the slices' own chains, with the order and inversion in chains.tsv
 $(TOP)/stitch.stamp: $(TOP)/place.odb $(COMMON_FLOW) $(LAYOUT_TOOL) flow/common/stitch.tcl $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stitch.tcl \
     $(SLICE_CHAINS) $(TOP_SDC_PARTS) FORCE
