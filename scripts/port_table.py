@@ -140,9 +140,18 @@ def glob(name):
     return re.compile("".join(".*" if char == "*" else re.escape(char) for char in name) + "$")
 
 
-def read_budgets(path):
+# a configuration's own entries first, then those of the files that it includes
+def port_entries(path):
     data = tomllib.loads(Path(path).read_text())
-    entries = data.get("timing", {}).get("port", [])
+    entries = list(data.get("timing", {}).get("port", []))
+    included = data.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        entries += port_entries(name)
+    return entries
+
+
+def read_budgets(path):
+    entries = port_entries(path)
     if not entries:
         raise CheckError(f"{path}: no [[timing.port]] entries")
     budgets = []

@@ -1,13 +1,5 @@
-# lutx_slice: modes, macro models, inserted scan, port budgets and crossings, shared by the
+# lutx_slice: macro models, inserted scan, port budgets and crossings, shared by the
 # released configuration and its ECO variants
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lutx_slice.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lutx_slice.shift.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -51,7 +43,7 @@ modes = ["shift"]
 output_ns = [-0.012, 0.2]
 
 [[timing.port]]
-name = ["ring_in*", "ring_rst_n", "scan_in[16]"]
+name = ["ring_in*", "scan_in[16]"]
 input_ns = [0.04, 4.0]
 
 [[timing.port]]

@@ -6,6 +6,20 @@ synth = "build/lutx_slice/synth.v"
 def = "build/lutx_slice/final.def"
 gds = "build/lutx_slice/final.gds"
 
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/lutx_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lutx_slice.shift.sdc"]
+
+# ring reset, with the ring ports' budget
+[[timing.port]]
+name = ["ring_rst_n"]
+input_ns = [0.04, 4.0]
+
 # the slice at its own pins, where rs_valid is judged, because the top does not read it
 [[extra_bench]]
 top = "lutx_slice_tb"

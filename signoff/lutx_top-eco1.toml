@@ -9,6 +9,15 @@ synth = "build/lutx_top/synth.v"
 def = "build/eco1/lutx_top/final.def"
 gds = "build/eco1/lutx_top/final.gds"
 
+# modes, with the constraints of release 1.2
+[[mode]]
+name = "func"
+sdc = ["constraints/lutx_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lutx_top.shift.sdc"]
+
 [[macro]]
 name = "lutx_slice"
 lef = "build/eco1/lutx_slice/views/lutx_slice.lef"

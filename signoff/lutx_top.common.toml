@@ -1,14 +1,6 @@
-# lutx_top: modes, macro models, allowances, inserted scan, crossings and scan-port budgets,
+# lutx_top: macro models, allowances, inserted scan, crossings and scan-port budgets,
 # shared by the released configuration and its ECO variants
 patience = 3
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lutx_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lutx_top.shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -6,6 +6,15 @@ synth = "build/lutx_top/synth.v"
 def = "build/lutx_top/final.def"
 gds = "build/lutx_top/final.gds"
 
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/lutx_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lutx_top.shift.sdc"]
+
 [[macro]]
 name = "lutx_slice"
 lef = "build/lutx_slice/views/lutx_slice.lef"
