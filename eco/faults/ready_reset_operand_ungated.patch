@@ -1,0 +1,14 @@
+# deliberate test bug: only sq_op_ready is held low by the reset, and rf_opd_ready is still the
+# flop alone
+diff -ru a/rtl/lutx_top.sv b/rtl/lutx_top.sv
+--- a/rtl/lutx_top.sv
++++ b/rtl/lutx_top.sv
+@@ -110,7 +110,7 @@
+     // to both ports. u_issue still accepts on the flops alone, which differs only at that edge,
+     // where every register the accepts load is reset or not read before the next accept.
+     assign sq_op_ready = op_ready && reset_n;
+-    assign rf_opd_ready = operand_ready && reset_n;
++    assign rf_opd_ready = operand_ready;
+ 
+     // T2, in a western half for slices 0 and 1 and an eastern half for slices 2 and 3
+     for (genvar h = 0; h < 2; h++) begin : g_half
