@@ -242,6 +242,7 @@ include eco1.mk
 include eco2.mk
 include checks.mk
 include eco1_checks.mk
+include eco2_checks.mk
 include signoff.mk
 
 include handoff.mk

@@ -89,12 +89,13 @@ four-state-final-self-test: $(SLICE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(FOUR_S
 # SLVT share of the standard cells of each level
 SLICE_VT_VIEW ?= $(SLICE)/final.def
 TOP_VT_VIEW ?= $(TOP)/final.def
-VT_VIEWS = lutx_slice=$(SLICE_VT_VIEW) lutx_top=$(TOP_VT_VIEW) lutx_slice-eco1=$(ECO1_SLICE)/final.def
+VT_VIEWS = lutx_slice=$(SLICE_VT_VIEW) lutx_top=$(TOP_VT_VIEW) lutx_slice-eco1=$(ECO1_SLICE)/final.def \
+    lutx_top-eco2=$(ECO2_TOP)/final.def
 
-vt-share: $(SLICE_VT_VIEW) $(TOP_VT_VIEW) $(ECO1_SLICE)/final.def scripts/vt_share.py
+vt-share: $(SLICE_VT_VIEW) $(TOP_VT_VIEW) $(ECO1_SLICE)/final.def $(ECO2_TOP)/final.def scripts/vt_share.py
 	$(PYTHON) scripts/vt_share.py $(VT_VIEWS) --report $(BUILD)/vt_share.txt
 
-vt-share-self-test: $(SLICE_VT_VIEW) $(TOP_VT_VIEW) $(ECO1_SLICE)/final.def scripts/vt_share.py
+vt-share-self-test: $(SLICE_VT_VIEW) $(TOP_VT_VIEW) $(ECO1_SLICE)/final.def $(ECO2_TOP)/final.def scripts/vt_share.py
 	$(PYTHON) scripts/vt_share.py $(VT_VIEWS) --report $(BUILD)/vt_share_self_test.txt \
 	    --self-test $(BUILD)/vt_share_self_test
 
@@ -272,13 +273,13 @@ CI_JOBS ?= 8
 ci:
 	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-function ci-layout signoff-summary-self-test
 
-ci-function: ci-top-function ci-slice-function ci-top-eco1-function ci-slice-eco1-function
+ci-function: ci-top-function ci-slice-function ci-top-eco2-function ci-slice-eco2-function
 
 ci-layout: slice slice-route slice-gds slice-views top top-route top-gds \
     ci-slice-early ci-top-early ci-slice-layout \
     floorplan-check floorplan-check-self-test flow-gate freeze-check freeze-check-self-test bump-sources-check slice-chains \
     top-chains top-chains-self-test slice-equiv slice-equiv-self-test top-equiv top-equiv-self-test \
-    eco1-slice-route eco1-flow-gate eco1-slice-equiv
+    eco1-slice-route eco1-flow-gate eco1-slice-equiv eco2-top-route eco2-flow-gate eco2-top-equiv
 
 # The function runs read the layout of their level where there is one, so they start first and the
 # stages that write what they read wait for them: the slice's route for the slice's run, and the
@@ -291,23 +292,22 @@ $(CI_OUT)/top_function.status: FORCE
 
 $(CI_OUT)/slice_function.status: $(SLICE)/synth.v FORCE
 	mkdir -p $(@D)
-	$(SIGNOFF) run signoff/lutx_slice.toml --only lock,design,bench -j $(THREADS) \
+	$(SIGNOFF) run signoff/lutx_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(CI_OUT)/slice_function > $(CI_OUT)/slice_function.log 2>&1; echo "exit $$?" > $@
 
-# ECO 1: the function checks of its configurations on the patched sources, mutants of the patched
-# slice among them
-$(CI_OUT)/top_eco1_function.status: $(ECO1_SRC)/applied.txt FORCE
+# the configurations of ECO 2, the release's, on the patched sources
+$(CI_OUT)/top_eco2_function.status: $(ECO2_SRC)/applied.txt FORCE
 	mkdir -p $(@D)
-	$(SIGNOFF) run signoff/lutx_top-eco1.toml --only lock,design,bench -j $(THREADS) \
-	    --out $(CI_OUT)/top_eco1_function > $(CI_OUT)/top_eco1_function.log 2>&1; echo "exit $$?" > $@
+	$(SIGNOFF) run signoff/lutx_top-eco2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(CI_OUT)/top_eco2_function > $(CI_OUT)/top_eco2_function.log 2>&1; echo "exit $$?" > $@
 
-$(CI_OUT)/slice_eco1_function.status: $(ECO1_SRC)/applied.txt FORCE
+$(CI_OUT)/slice_eco2_function.status: $(ECO2_SRC)/applied.txt FORCE
 	mkdir -p $(@D)
-	$(SIGNOFF) run signoff/lutx_slice-eco1.toml --only lock,design,bench,mutants -j $(THREADS) \
-	    --out $(CI_OUT)/slice_eco1_function > $(CI_OUT)/slice_eco1_function.log 2>&1; echo "exit $$?" > $@
+	$(SIGNOFF) run signoff/lutx_slice-eco2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(CI_OUT)/slice_eco2_function > $(CI_OUT)/slice_eco2_function.log 2>&1; echo "exit $$?" > $@
 
-ci-top-eco1-function ci-slice-eco1-function: ci-%-eco1-function: $(CI_OUT)/%_eco1_function.status
-	@cat $(CI_OUT)/$*_eco1_function.log
+ci-top-eco2-function ci-slice-eco2-function: ci-%-eco2-function: $(CI_OUT)/%_eco2_function.status
+	@cat $(CI_OUT)/$*_eco2_function.log
 	@grep -q -x 'exit 0' $<
 
 ifneq ($(filter ci-function ci-top-function ci-slice-function,$(MAKECMDGOALS)),)

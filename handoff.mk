@@ -1,13 +1,13 @@
-# views for chip integration, from the layouts of ECO 1: the ECO slice, and the top of release 1.2
-# with the ECO slice's layout and views
+# views for chip integration, from the layouts of release 1.3: the slice of ECO 1, and the top of
+# ECO 2 with that slice's layout and views
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_SLICE_DB := $(ECO1_SLICE)/final.odb
 HANDOFF_SLICE_SPEF := $(ECO1_SLICE)/final.spef
 HANDOFF_SLICE_VIEWS := $(ECO1_SLICE)/views
 HANDOFF_TOP_LIBS := $(SLOW_LIBS) $(HANDOFF_SLICE_VIEWS)/lutx_slice_ss.lib
-HANDOFF_CLOCK_NETLISTS := $(TOP)/final.v $(ECO1_SLICE)/final.v
-HANDOFF_CLOCK_SPEF := $(TOP)/final.spef $(foreach slice,0 1 2 3,u_slice_$(slice)=$(HANDOFF_SLICE_SPEF))
+HANDOFF_CLOCK_NETLISTS := $(ECO2_TOP)/final.v $(ECO1_SLICE)/final.v
+HANDOFF_CLOCK_SPEF := $(ECO2_TOP)/final.spef $(foreach slice,0 1 2 3,u_slice_$(slice)=$(HANDOFF_SLICE_SPEF))
 
 .PHONY: handoff pin-tables pin-table-self-test
 
@@ -21,26 +21,28 @@ $(SLICE)/route.spef: $(SLICE)/final.odb
 handoff_sdc = INPUT_DB=$(1) SPEF=$(2) LIBS="$(3)" SDC_FILE=$(4) SDC_OUT=$(5) \
     $(call PNR_RUN,scripts/handoff_sdc.tcl,$(5:.sdc=.log))
 
-$(HANDOFF_WORK)/lutx_slice.%.sdc: $(HANDOFF_SLICE_DB) $(HANDOFF_SLICE_SPEF) $(SLICE_SDC_PARTS) $(SLOW_LIBS) scripts/handoff_sdc.tcl
+$(HANDOFF_WORK)/lutx_slice.%.sdc: $(HANDOFF_SLICE_DB) $(HANDOFF_SLICE_SPEF) $(SLICE_SDC_PARTS) $(wildcard constraints/eco2/*.sdc) \
+    $(SLOW_LIBS) scripts/handoff_sdc.tcl
 	mkdir -p $(@D)
-	$(call handoff_sdc,$(HANDOFF_SLICE_DB),$(HANDOFF_SLICE_SPEF),$(SLOW_LIBS),constraints/lutx_slice.$*.sdc,$@)
+	$(call handoff_sdc,$(HANDOFF_SLICE_DB),$(HANDOFF_SLICE_SPEF),$(SLOW_LIBS),constraints/eco2/lutx_slice.$*.sdc,$@)
 
-$(HANDOFF_WORK)/lutx_top.%.sdc: $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC_PARTS) $(HANDOFF_TOP_LIBS) scripts/handoff_sdc.tcl
+$(HANDOFF_WORK)/lutx_top.%.sdc: $(ECO2_TOP)/final.odb $(ECO2_TOP)/final.spef $(ECO2_TOP_SDC_PARTS) $(HANDOFF_TOP_LIBS) \
+    scripts/handoff_sdc.tcl
 	mkdir -p $(@D)
-	$(call handoff_sdc,$(TOP)/final.odb,$(TOP)/final.spef,$(HANDOFF_TOP_LIBS),constraints/lutx_top.$*.sdc,$@)
+	$(call handoff_sdc,$(ECO2_TOP)/final.odb,$(ECO2_TOP)/final.spef,$(HANDOFF_TOP_LIBS),constraints/eco2/lutx_top.$*.sdc,$@)
 
 # port budgets of each level, a row for each port, mode and clock
 $(HANDOFF_WORK)/lutx_slice.budgets.tsv: $(HANDOFF_SLICE_VIEWS)/lutx_slice.lef $(HANDOFF_WORK)/lutx_slice.func.sdc \
     $(HANDOFF_WORK)/lutx_slice.shift.sdc scripts/budget_table.py
 	$(PYTHON) scripts/budget_table.py --lef $< --mode func=$(word 2,$^) --mode shift=$(word 3,$^) --out $@
 
-$(HANDOFF_WORK)/lutx_top.budgets.tsv: $(TOP)/views/lutx_top.lef $(HANDOFF_WORK)/lutx_top.func.sdc \
+$(HANDOFF_WORK)/lutx_top.budgets.tsv: $(ECO2_TOP)/views/lutx_top.lef $(HANDOFF_WORK)/lutx_top.func.sdc \
     $(HANDOFF_WORK)/lutx_top.shift.sdc scripts/budget_table.py
 	$(PYTHON) scripts/budget_table.py --lef $< --mode func=$(word 2,$^) --mode shift=$(word 3,$^) --out $@
 
 # signal pins of each routed level, held to the freeze table
 $(HANDOFF_WORK)/lutx_slice.pins.tsv: $(ECO1_SLICE)/final.def
-$(HANDOFF_WORK)/lutx_top.pins.tsv: $(TOP)/final.def
+$(HANDOFF_WORK)/lutx_top.pins.tsv: $(ECO2_TOP)/final.def
 $(HANDOFF_WORK)/%.pins.tsv: freeze/%.floorplan.tsv scripts/pin_table.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/pin_table.py $(filter %.def,$^) --freeze $< --out $@
@@ -66,7 +68,7 @@ pin-table-self-test: $(SLICE)/final.def freeze/lutx_slice.floorplan.tsv scripts/
 # taken while signoff/pending lists it. A report without its table still fails.
 $(HANDOFF_WORK)/lutx_top.clock_ss.txt: CLOCK_LIBS = $(SLOW_LIBS)
 $(HANDOFF_WORK)/lutx_top.clock_ff.txt: CLOCK_LIBS = $(FAST_LIBS)
-$(HANDOFF_WORK)/lutx_top.clock_%.txt: $(HANDOFF_CLOCK_NETLISTS) $(TOP)/final.spef $(HANDOFF_SLICE_SPEF) scripts/clock_report.tcl signoff/pending
+$(HANDOFF_WORK)/lutx_top.clock_%.txt: $(HANDOFF_CLOCK_NETLISTS) $(ECO2_TOP)/final.spef $(HANDOFF_SLICE_SPEF) scripts/clock_report.tcl signoff/pending
 	mkdir -p $(@D)
 	( NETLISTS="$(HANDOFF_CLOCK_NETLISTS)" DESIGN=lutx_top SPEF="$(HANDOFF_CLOCK_SPEF)" LIBS="$(CLOCK_LIBS)" CORNER=$* SDC_FILE=$(TOP_SDC) \
 	    REPORT=$@ $(call PNR_RUN,scripts/clock_report.tcl,$(@:.txt=.log)) ) \
@@ -74,16 +76,16 @@ $(HANDOFF_WORK)/lutx_top.clock_%.txt: $(HANDOFF_CLOCK_NETLISTS) $(TOP)/final.spe
 
 # workload figures and latency from the sign-off's bench check on the RTL, in a folder of its own
 HANDOFF_BENCH := $(HANDOFF_WORK)/bench
-BENCH_INPUTS := $(ECO1_SRC)/applied.txt $(wildcard tests/cases/* models/*.v) designs/lutx_top-eco1.json \
-    signoff/lutx_top-eco1.toml signoff/lutx_top.common.toml signoff/lutx_top.limits.toml signoff/lutx_top.bumps.toml
+BENCH_INPUTS := $(ECO2_SRC)/applied.txt $(wildcard tests/cases/* models/*.v) designs/lutx_top-eco2.json \
+    signoff/lutx_top-eco2.toml signoff/lutx_top.common.toml signoff/lutx_top.limits.toml signoff/lutx_top.bumps.toml
 
 $(HANDOFF_BENCH)/report.json: $(BENCH_INPUTS)
-	$(SIGNOFF) run signoff/lutx_top-eco1.toml --only bench --out $(HANDOFF_BENCH)
+	$(SIGNOFF) run signoff/lutx_top-eco2.toml --only bench --out $(HANDOFF_BENCH)
 
 # source=name pairs for each level's folder
-HANDOFF_TOP := $(ECO1_TOP)/final.gds=lutx_top.gds $(TOP)/final.def=lutx_top.def $(TOP)/views/lutx_top.lef=lutx_top.lef \
-    $(foreach corner,ss tt ff,$(ECO1_TOP)/views/lutx_top_$(corner).lib=lutx_top_$(corner).lib) \
-    $(TOP)/final.v=lutx_top.v $(TOP)/final.spef=lutx_top.spef \
+HANDOFF_TOP := $(ECO2_TOP)/final.gds=lutx_top.gds $(ECO2_TOP)/final.def=lutx_top.def $(ECO2_TOP)/views/lutx_top.lef=lutx_top.lef \
+    $(foreach corner,ss tt ff,$(ECO2_TOP)/views/lutx_top_$(corner).lib=lutx_top_$(corner).lib) \
+    $(ECO2_TOP)/final.v=lutx_top.v $(ECO2_TOP)/final.spef=lutx_top.spef \
     $(foreach name,func.sdc shift.sdc pins.tsv budgets.tsv clock_ss.txt clock_ff.txt,$(HANDOFF_WORK)/lutx_top.$(name)=lutx_top.$(name)) \
     $(TOP)/chains.tsv=lutx_top.chains.tsv freeze/lutx_top.floorplan.tsv=lutx_top.floorplan.tsv \
     signoff/lutx_top.bumps.toml=lutx_top.bumps.toml

@@ -3,9 +3,9 @@
 
 SIGNOFF_RESULTS := $(BUILD)/signoff_results
 # configurations in pairs that run side by side, each pair after the one before it
-SIGNOFF_PAIRS := lutx_slice+lutx_slice-eco1 lutx_top+lutx_top-eco1
+SIGNOFF_PAIRS := lutx_slice+lutx_slice-eco2 lutx_top+lutx_top-eco2
 SIGNOFF_LEVELS := $(subst +, ,$(SIGNOFF_PAIRS))
-SIGNOFF_BUILD := slice slice-route slice-gds slice-views top top-route top-gds eco1
+SIGNOFF_BUILD := slice slice-route slice-gds slice-views top top-route top-gds top-views eco2
 
 # own checks and their self-tests as KEY=TARGET; a failing check whose key is a row of
 # signoff/pending counts as open
@@ -18,9 +18,9 @@ SIGNOFF_CHECKS := slice_scan_shift=slice-scan-shift top_scan_shift=top-scan-shif
     flat_timing_self_test=flat-timing-self-test vt_share_self_test=vt-share-self-test \
     floorplan_self_test=floorplan-check-self-test slice_clock_band_self_test=slice-clock-report-self-test \
     freeze_self_test=freeze-check-self-test summary_self_test=signoff-summary-self-test \
-    eco1_slice_scan_shift=eco1-slice-scan-shift eco1_top_scan_shift=eco1-top-scan-shift \
-    eco1_four_state_final=eco1-four-state-final eco1_flat_timing=eco1-flat-timing eco1_flat_clock_band=eco1-top-clock-report \
-    eco1_freeze=eco1-freeze-check
+    eco1_slice_scan_shift=eco1-slice-scan-shift eco2_top_scan_shift=eco2-top-scan-shift \
+    eco2_four_state_final=eco2-four-state-final eco2_flat_timing=eco2-flat-timing eco2_flat_clock_band=eco2-top-clock-report \
+    eco1_freeze=eco1-freeze-check eco2_freeze=eco2-freeze-check
 signoff_key = $(firstword $(subst =, ,$(1)))
 signoff_target = $(lastword $(subst =, ,$(1)))
 

@@ -62,3 +62,14 @@ fails = "bench:run/test=reset_entry"
 name = "ready_reset_synced_only"
 build = "make eco2-src ECO2_FAULT=eco/faults/ready_reset_synced_only.patch"
 fails = "bench:run/test=reset_entry"
+
+# faults of the slices' overflow-queue clock gates (ECO 1), each patch applied last to the sources
+[[fault]]
+name = "ovq_gate_write_only"
+build = "make eco2-src ECO2_FAULT=eco/faults/ovq_gate_write_only.patch"
+fails = "bench:run/test=ovq"
+
+[[fault]]
+name = "ovq_gate_late"
+build = "make eco2-src ECO2_FAULT=eco/faults/ovq_gate_late.patch"
+fails = "bench:run/test=ovq"
