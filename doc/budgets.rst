@@ -80,13 +80,14 @@ Ports                           Source or destination            Wire, far and n
 ``rs_grant``                    G1 at the north edge              280, 140                     350     40
 ``rst_n``                       reset synchronizer, west edge    460, 70                      450     40
 ``rs_valid``, ``rs_data``       T3 above the slice                60, 0                        200     -12
-``ring_in``, ``ring_rst_n``     west neighbour's ring register   short                        4,000   40
+``ring_rst_n``                  ring reset synchronizer, strip   460, 70                      380     40
+``ring_in``                     west neighbour's ring register   short                        4,000   40
 ``ring_out``                    east neighbour's ring register   short                        4,000   0
 ``scan_in``, ``scan_out``       chains in the top, on ``clk``     short                        300     0
 ``scan_en``                     test pin on the west edge        long                         300     0
 =============================== ================================ ============================ ======= =======
 
-- An input's maximum is the clock to QN at SS plus the farthest wire at 0.8 ps/um, rounded up: 80 + 240 = 320 for T2, which becomes 350 to cover the spread of the T2 registers and of the input pins along the edge. The same value is given to ``rs_grant``. For ``rst_n`` it is 80 + 368 = 448, rounded to 450. The driving cell's own delay is added by the timer on top of these figures.
+- An input's maximum is the clock to QN at SS plus the farthest wire at 0.8 ps/um, rounded up: 80 + 240 = 320 for T2, which becomes 350 to cover the spread of the T2 registers and of the input pins along the edge. The same value is given to ``rs_grant``. For ``rst_n`` it is 80 + 368 = 448, rounded to 450. ``ring_rst_n`` is bounded by the crossing below, and takes 380. The driving cell's own delay is added by the timer on top of these figures.
 - An input's minimum is the clock to QN at FF with no wire, 40, which the nearest instance can only exceed.
 - An output's maximum is the top's receiving buffer, the wire to T3 and its setup: 39 + 48 + 44 = 131, raised to 200 so that the top keeps room for the skew of its own tree. The slice needs about 150 ps from S3 to the pin.
 - An output's minimum is the nearest wire to T3 less its hold, rounded up from 9 to 12: 0 - 12 = -12.
@@ -101,7 +102,9 @@ These budgets stand in the sign-off configuration of the slice and in its constr
 Crossings
 ~~~~~~~~~
 
-``clk`` and ``ring_clk`` are asynchronous. Every path between them is bounded by one ``clk`` period (740 ps, clock latency ignored), and hold is not checked on them. The ring reset also enters a ``clk`` synchronizer, and that bound counts from the ring clock edge at the top, so it is the ring port's budget plus one ``clk`` period, 4,740 ps.
+``clk`` and ``ring_clk`` are asynchronous. Every path between them is bounded by one ``clk`` period (740 ps, clock latency ignored), and hold is not checked on them. The ring reset also enters ``clk`` synchronizers, and its bound of one ``clk`` period counts from the ring clock edge at the top's synchronizer, because a copy of a ring register is reset at the third ``clk`` edge after the reset reaches the first stage. The four cycles that the Interface of lutx_top allows from that edge (section Resets) then hold with the wire to the first stage included. Inside the slice the reset fans out to the ring node and reaches the farther first stage (``u_ring.u_disabled_hits.u_ring_rst_sync``) about 235 ps after the pin, 260 ps with its setup. The port's budget counts, as every budget does, from the mean arrival of ``ring_clk`` at the slice's registers, which is about 75 ps after the slice's pin, while the bound ignores clock latency, so the slice's own timing spends those 75 ps as well: 740 - 260 - 75 = 405, rounded down to 380. Flat timing checks the whole path from the top's synchronizer through every instance against the one period. At the top the slice is a timing view, whose setup arc at ``ring_rst_n`` already holds the slice's own path, so the top's constraints keep the general bound of one period there.
+
+The constraints of release 1.2, from which the ECOs start and which make keeps to rebuild it, give ``ring_rst_n`` the ring ports' row and a bound of 4,740 ps. The constraints of release 1.3 in ``constraints/eco2`` read them and replace both.
 
 Drivers and loads
 -----------------

@@ -150,7 +150,7 @@ Port           Edge       Layer Use
 ``ring_rst_n`` west       M4    reset of the ``ring_clk`` domain, active low, asynchronous
 ============== ========== ===== =========================================================================
 
-Each reset enters a two-flop synchronizer in the strip near its pin (``u_reset`` for ``rst_n`` and ``u_ring_reset`` for ``ring_rst_n``). The constraints bound the path from each pin to the first stage by one ``clk`` period (740 ps) and owe no hold time to either clock, so the chip can drive the resets without reference to either clock. With ``test_mode`` high the two pins reset their domains directly, past the synchronizers. Both resets must be asserted together at power-up. The effect of each reset, the first cycle in which the ports take transfers again and the bound on ``ring_clk`` relative to ``clk`` are given in the Interface of lutx_top, section Resets.
+Each reset enters a two-flop synchronizer in the strip near its pin (``u_reset`` for ``rst_n`` and ``u_ring_reset`` for ``ring_rst_n``). The constraints bound the path from each pin to the first stage by one ``clk`` period (740 ps) and owe no hold time to either clock, so the chip can drive the resets without reference to either clock. With ``test_mode`` high the two pins reset their domains directly, past the synchronizers, and ``rst_n`` also holds ``sq_op_ready`` and ``rf_opd_ready`` low, a path from pin to pin that the shift mode's constraints bound by one ``clk`` period of that mode. Both resets must be asserted together at power-up, as the Interface of lutx_top, section Resets, describes. The effect of each reset, the first cycle in which the ports take transfers again and the bound on ``ring_clk`` relative to ``clk`` are given in the Interface of lutx_top, section Resets.
 
 Test
 ----
@@ -291,7 +291,8 @@ Ports                            Clock        Input (ps)  Output (ps) Modes
 ``ix_*``, ``tw_*``, ``rs_grant`` ``clk``      40 to 350               func, shift
 ``rst_n``                        ``clk``      40 to 450               func, shift
 ``rs_valid``, ``rs_data``        ``clk``                  -12 to 200  func, shift
-``ring_in``, ``ring_rst_n``      ``ring_clk`` 40 to 4,000             func, shift
+``ring_in``                      ``ring_clk`` 40 to 4,000             func, shift
+``ring_rst_n``                   ``ring_clk`` 40 to 380               func, shift
 ``ring_out``                     ``ring_clk``             0 to 4,000  func, shift
 ``scan_in[15:0]``, ``scan_en``   ``clk``      0 to 300                func
 ``scan_out[15:0]``               ``clk``                  0 to 300    func
@@ -301,7 +302,7 @@ Ports                            Clock        Input (ps)  Output (ps) Modes
 ``scan_out[16]``                 ``ring_clk``             0 to 4,000  func, shift
 ================================ ============ =========== =========== ===========
 
-``ring_rst_n`` is also bounded to 4,740 ps from the ring clock edge at the top into the slice's ``clk`` registers, and ``test_mode`` is held by case analysis in both modes, as is ``scan_en`` in the shift mode. The top's own constraints carry this bound only for flat timing, because at the top the slice is a timing view and the path ends at its pin.
+``ring_rst_n`` comes from the top's ring reset synchronizer and is bounded to one ``clk`` period from the ring clock edge at the top into the slice's ``clk`` registers, so that the ``clk`` copies of the ring registers are reset within four ``clk`` cycles of that edge. Flat timing checks the whole path through every instance, and Budgets of lutx_slice, section Crossings, derives the slice's share. ``test_mode`` is held by case analysis in both modes, as is ``scan_en`` in the shift mode.
 
 Throughput and latency
 ----------------------

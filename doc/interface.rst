@@ -36,7 +36,7 @@ scan_in        in    17     scan chain inputs, 15:0 on ``clk``, 16 on ``ring_clk
 scan_out       out   17     scan chain outputs, in the same order
 ============== ===== ====== ================================================================
 
-``sq_op_ready`` and ``rf_opd_ready`` are driven from registers and never depend on the valid inputs of the same cycle. A source may lower valid or change data at any edge that is not a transfer. ``scan_en`` and ``test_mode`` are low in functional operation.
+``sq_op_ready`` and ``rf_opd_ready`` are each driven by a register gated with the ``clk`` domain's reset, and never depend on the valid inputs of the same cycle. A source may lower valid or change data at any edge that is not a transfer. ``scan_en`` and ``test_mode`` are low in functional operation.
 
 Operation format
 ----------------
@@ -118,7 +118,7 @@ The block holds up to four operations (the operation port register and an operat
 
 The block holds up to 64 operands in the operand queue and one in the operand port register. The operands held are those accepted and not yet paired. The queue keeps them in sixteen register files, whose write and read clocks are gated by their own enables. A file's read data hold while its read clock is stopped, so an operand read ahead of its pairing can wait any number of cycles for its operation. ``rf_opd_ready`` is high in the cycle after edge n if fewer than ``opq_threshold`` operands are held after edge n. No operand is taken while the number held is ``opq_threshold`` or more, so the number held never exceeds the largest threshold in force since it was last below that threshold. ``opq_threshold`` lies between 1 and 64.
 
-A lookup is issued only when the result overflow queue is empty and fewer than ``ovq_issue_limit`` lookups have been issued and not yet delivered. ``ovq_issue_limit`` lies between 1 and 16. A value of 6 or more lets back-to-back lookups run at one per cycle. TBLWR and illegal operations need no credit, but keep their place in the order, so an operation waits behind a lookup that cannot issue.
+A pair is issued at the edge after both its operation and its operand are held and the pair ahead has been issued. Only a lookup also waits for the overflow queue to drain and for a credit, which it has while fewer than ``ovq_issue_limit`` lookups have been issued and not yet delivered. A lookup is delivered at the edge that loads its beat into the result port register. ``ovq_issue_limit`` lies between 1 and 16. A value of 6 or more lets back-to-back lookups run at one per cycle.
 
 With every beat granted and operations and operands offered on every cycle, the block returns one beat of four vectors per cycle, 4,096 result bits per cycle.
 
@@ -127,17 +127,17 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain. Let n0 be the first edge of ``clk`` at which ``rst_n`` is sampled low, and n1 the first later edge at which it is sampled high. The domain is in reset at edges n0+2 to n1+1.
 
-- After edge n0+2, ``sq_op_ready``, ``rf_opd_ready`` and ``rf_res_valid`` are low until edge n1+2. Every operation, operand and grant taken at edge n0+2 or earlier whose beat has not been driven by edge n0+2 is dropped. A table write paired before edge n0+2 may or may not have been done. The operand queue, the operation FIFO and the result overflow queue are empty, and the illegal-operation counter, the operand-queue full-cycle counter and every disabled-lane counter are zero.
+- ``sq_op_ready`` and ``rf_opd_ready`` are low after edge n0+1, and ``rf_res_valid`` after edge n0+2, until edge n1+2. Every operation, operand and grant taken at edge n0+1 or earlier whose beat has not been driven by edge n0+2 is dropped. A table write paired two or more edges before the first edge in reset is done, and one paired at the edge before it is dropped. The operand queue, the operation FIFO and the result overflow queue are empty, and the illegal-operation counter, the operand-queue full-cycle counter and every disabled-lane counter are zero.
 - After edge n1+2 the ready outputs are high, and the first transfers can take place at edge n1+3.
 - A reset of ``clk`` alone changes no ring register and no table. The copies in the ``clk`` domain of the ring registers are not reset by ``rst_n``, so the lane enables and thresholds in force before the reset stay in force from edge n1+2 on.
 
 ``ring_rst_n`` resets the ring domain. Let m0 and m1 be the corresponding ``ring_clk`` edges.
 
-- After edge m0+2 and until edge m1+2, ``ring_out`` carries idle bytes (zero), and bytes sampled on ``ring_in`` at edges m0 to m1-1 are ignored. A packet whose first byte is sampled at edge m1 or later is taken whole.
+- After edge m0+2 and until edge m1+2, ``ring_out`` carries idle bytes (zero), and bytes sampled on ``ring_in`` at edges m0 to m1-1 are dropped. A packet whose first byte is sampled at edge m1 or later is taken whole.
 - From edge m0+2 on, every ring register holds its reset value. The ``clk`` domain's copies of the ring registers take their reset values no later than four ``clk`` cycles after edge m0+1, and are reloaded in every ``clk`` cycle until a time between edge m1+1 and four ``clk`` cycles after it. After a reset of the ring domain alone the copies therefore equal the ring registers, whatever was written before.
-- A reset of the ring domain alone does not disturb the pipe, apart from the changed lane enables and thresholds. The counters in the ``clk`` domain keep counting and their ring copies are refreshed as usual.
+- A reset of the ring domain alone does not disturb the pipe, apart from the changed lane enables and thresholds. The counters in the ``clk`` domain keep counting and their ring copies are refreshed as usual. In functional operation a pulse of ``ring_rst_n`` that no ``ring_clk`` edge samples has no effect.
 
-Both resets must be asserted together at power-up. ``ring_clk`` must not be faster than ``clk``.
+Both resets must be asserted together at power-up and held low until three rising edges of ``ring_clk`` have passed, because the ring copies of the counters are cleared only while both domains are in reset. ``ring_clk`` must not be faster than ``clk``.
 
 Control ring
 ------------
@@ -154,7 +154,7 @@ Bit    Field   Meaning
 1:0    -       passed unchanged
 ====== ======= =========================================================
 
-Every byte passes seven ``ring_clk`` register stages from ``ring_in`` to ``ring_out``: two input stages, the top node and the four slice nodes from west to east. A byte sampled at ``ring_in`` at edge m is driven on ``ring_out`` after edge m+6. A node that finds a header with ``done`` clear and ``hop`` not zero passes it on with ``hop`` less one. A node that finds ``done`` clear and ``hop`` zero takes the packet and passes the header on with ``done`` set. For a read it replaces the two data bytes with the register's value, taken whole when the node received the address byte. For a write it writes the register when it receives the second data byte and passes the data bytes unchanged. A read of an address that the node does not have returns zero. A write to it, or to a read-only register, has no effect. A packet that no node takes leaves with ``done`` clear.
+Every byte passes seven ``ring_clk`` register stages from ``ring_in`` to ``ring_out``: two input stages, the top node and the four slice nodes from west to east. A byte sampled at ``ring_in`` at edge m is driven on ``ring_out`` after edge m+6. A node that finds a header with ``done`` clear and ``hop`` not zero passes it on with ``hop`` less one. A node that finds ``done`` clear and ``hop`` zero takes the packet and passes the header on with ``done`` set. For a read it replaces the two data bytes with the register's value, taken whole when the node received the address byte. For a write it writes the register when it receives the second data byte and passes the data bytes unchanged. A read of an address that the node does not have returns zero. A write to it, or to a read-only register, has no effect. A header with ``done`` set passes unchanged, with the rest of its packet. A packet that no node takes leaves with ``done`` clear.
 
 A node that is waiting for a header and receives a non-zero byte with bit 7 clear passes it on unchanged. A slice node also adds one to its framing-error counter; the top node has no such counter.
 
@@ -166,7 +166,7 @@ Addr   Register         Access Reset   Meaning
 0x00   opq_threshold    rw     64      bits 6:0; a 16-bit value written below 1 stores 1, above 64 stores 64
 0x01   ovq_issue_limit  rw     8       bits 4:0; a 16-bit value written below 1 stores 1, above 16 stores 16
 0x02   illegal_ops      ro     0       illegal operations consumed
-0x03   opq_full_cycles  ro     0       edges outside reset after which ``rf_opd_ready`` is low
+0x03   opq_full_cycles  ro     0       edges outside reset at which the register behind ``rf_opd_ready`` is loaded low
 0x04   status           ro     \-      bit 0 is 1 while the ``clk`` domain is in reset
 ====== ================ ====== ======= =================================================
 
@@ -197,7 +197,7 @@ Requests that meet
 
 - A table write and the lookup paired right after it: the lookup sees the new table. A lookup paired right before a table write sees the old one.
 - An operand taken into the operand queue and the queue's head in the same cycle: the queue issues its head, and the new operand joins the tail. An operand that finds the queue empty and its operation waiting is issued at once, without entering the queue.
-- A beat that reaches the overflow queue in the cycle in which a granted read would start: the write is done first, no read starts, and that grant's cycle carries no beat. Order is kept.
+- A beat that reaches the overflow queue in the cycle in which a granted read would start: the write is done first, no read starts, and that grant's cycle carries no beat. A beat that reaches the overflow queue in the cycle after a granted read started, even the read of its last beat, is written into the queue. Order is kept.
 - A ring write and the ``clk`` copy: the copy changes at one edge, and every lookup uses either the old or the new value in all of a slice's lanes.
 - A ring write and a ring reset: the reset wins, and the copies end equal to the reset values.
 - An illegal operation among lookups: it is counted in the cycle it is paired, takes no credit, and the lookups around it are returned in order with their tags.
@@ -224,7 +224,7 @@ Test
 
 In shift mode ``scan_en`` is high and each chain shifts one bit per rising edge of its clock. The chains on ``clk`` run from ``scan_in[15:0]`` to ``scan_out[15:0]`` and the chain on ``ring_clk`` from ``scan_in[16]`` to ``scan_out[16]``. A scan chain's contents are inverted at some flops, because the library's scan flop has an inverting output; the chain order and polarity are given by the netlist.
 
-With ``test_mode`` high, ``rst_n`` and ``ring_rst_n`` reset their domains directly, without the synchronizers. The ring domain is in reset at every ``ring_clk`` edge that samples ``ring_rst_n`` low, so ``ring_out`` carries an idle byte after each of those edges. The rest of the block works as in functional operation while ``scan_en`` is low.
+With ``test_mode`` high, ``rst_n`` and ``ring_rst_n`` reset their domains directly, without the synchronizers. The ``clk`` domain is in reset at every ``clk`` edge that samples ``rst_n`` low. ``sq_op_ready`` and ``rf_opd_ready`` are low while ``rst_n`` is low, and after a reset they rise at the first edge that samples ``rst_n`` high, so the first transfers can take place at the next edge. Transfers and table writes are dropped as in functional operation, with the first edge in reset in place of edge n0+2. The ring domain is in reset at every ``ring_clk`` edge that samples ``ring_rst_n`` low, so ``ring_out`` carries an idle byte after each of those edges. The rest of the block works as in functional operation while ``scan_en`` is low.
 
 The ``clk`` copies of the ring registers (the lane masks, ``opq_threshold`` and ``ovq_issue_limit``) follow ``ring_rst_n`` on ``clk`` edges. Let r be the first ``clk`` edge that samples it low and r1 the first later edge that samples it high.
 

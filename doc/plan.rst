@@ -142,3 +142,14 @@ The ECO is a scripted stage on the routed slice of release 1.2 (``flow/lutx_slic
 The gate's enable and test pin are checked against the gate's own clock, which arrives before the macro's by the gate's delay. The enable is taken ahead of the buffer that drives the macros' enable net, and the test pin from the port's buffer of ``scan_en``, each through a buffer of its own, because the gate's setup time at these pins grows with their slew over the 150 um column. In shift, ``scan_en`` opens every gate, so the macros see the clocks of release 1.2. From the second edge of the slice's reset ``queue_write`` and ``read_start`` are low, so the macro clocks stop. At the first edge a write or read can still complete on the old values, as in release 1.2. The ring reset does not reach the queue. The first enabled edge after either reset ends writes or reads normally.
 
 The top's netlist, placement and routing are those of release 1.2. Its GDS merges the ECO slice's GDS, and its timing reads the ECO slice's views. The ECO slice's abstract is equal to that of release 1.2. Each level has an ECO configuration of sign-off (``lutx_slice-eco1`` and ``lutx_top-eco1``), which includes that level's locked limits unchanged, holds the layout to its release 1.2 database under ``[frozen]`` and adds the ECO's power target as a goal: at most 43.0 mW for the slice and at most 250 mW for the top with its slices, at the workload.
+
+ECO 2
+-----
+
+ECO 2 mends two faults of release 1.2 at the top, on top of ECO 1, and its layout is the release 1.3 top. The readies ``sq_op_ready`` and ``rf_opd_ready`` are registers that the ``clk`` domain's reset clears at the first edge in reset, so an operation and an operand offered in the cycle that ends at that edge completed their handshake there and were dropped. Each ready port is now its register ANDed with the domain's reset as the logic sees it (``reset_n``: the second synchronizer stage, or the pin in test mode). The registers keep their names. The patch is in ``eco/``, applied by make after ECO 1's patches (``make eco2-src``), and the testbench's ``+test=reset_entry`` checks the edges in both modes.
+
+The ring reset reaches each slice from the top's synchronizer ``u_ring_reset``, and the ``clk`` copies of the ring registers must take their reset values within four ``clk`` cycles of the ring clock edge after which the synchronizer's output falls. That holds while the path from that edge to the first ``clk`` synchronizer stage in the slice takes no more than one ``clk`` period. The slice's pin has a budget of its own (380 ps), and flat timing bounds the whole path by one period through every instance (Budgets of lutx_slice, section Crossings). The constraints of release 1.3 are in ``constraints/eco2``: each mode file reads the released one, the slice's replace the ring reset's lines, and the top's shift mode bounds the new path from ``rst_n`` to the readies. The slice's layout is that of ECO 1, and its timing views, which do not depend on port budgets, serve unchanged.
+
+The ECO is a scripted stage on the routed top of release 1.2 (``flow/lutx_top/eco2.tcl``), timed with the slices of ECO 1. Every start cell is locked, and the fillers are put back wherever no new cell stands. Each AND gate stands between its ready register's inverter and the port buffer. The reset comes from a new inverter on the synchronizer's bypass gate, whose output is the domain's reset, active high. ``rf_opd_ready`` is beside the synchronizer, and ``sq_op_ready``, 240 um west on the die's edge, is reached through two repeaters on M6 and M7. The inverter chain that carried the ring reset to ``u_slice_2`` and ``u_slice_3`` ran along the strip in short steps behind a slow gate, so a new inverter on the ring reset's bypass gate drives a wire on M6 and M7 to the last inverter that both slices share, which keeps its other loads. Only the nets whose pins change lose their wires before the router runs, and repair runs only where an end misses its margin of 5 ps, with cell moves off and sizes kept within their footprint.
+
+The top's configuration of sign-off for the release is ``lutx_top-eco2``, which holds the layout to the release 1.2 database under ``[frozen]`` (ports, pins, pin order, outline, placement and clock tree) and keeps the power goal of ECO 1. ``lutx_slice-eco2`` judges the slice of ECO 1 with the ring reset's budget of release 1.3. ``lutx_top-eco1``, whose top is that of release 1.2, stays in ``signoff/`` for ECO 1 alone, outside ``make signoff`` and CI.

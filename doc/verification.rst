@@ -280,6 +280,33 @@ The reset runs report how many transfers each reset entry dropped, how many of t
 at edges n0+1 and n0+2, and each table write that may or may not have been done. The grants
 runs report, for each single grant pulse, the edge of the beat it released.
 
+Runs of the ECOs
+~~~~~~~~~~~~~~~~
+
+The ECOs' testbench changes are patches in ``eco/``, applied with their RTL to a copy of the
+sources. The configurations of ECO 2, which carry both, run every run above and these two.
+
+- ``+test=ovq`` (ECO 1) checks the overflow queue behind its gated macro clocks: idle gaps of 1,
+  2, 3, 21 and 24 cycles between accesses, a write and a read on consecutive edges in both orders
+  and a read of the entry just written, the address wrapping from 63 to 0, and ``rst_n`` alone and
+  ``ring_rst_n`` alone with entries queued and an access in the first cycle after. It runs in the
+  top's testbench and in the slice's own.
+- ``+test=reset_entry`` (ECO 2) offers an operation and an operand in every cycle, all lookups,
+  with every grant high, at the full rate and with one credit, under operand thresholds of 2 and
+  6, and asserts ``rst_n`` 390 times at every phase of that traffic, gaps of 1 to 24 cycles and
+  pulses of 1, 2 and 5 edges, with ``test_mode`` low and high. In every run the testbench follows
+  the domain's reset edge by edge from the pin and fails when either ready is high at an edge in
+  reset. This run also checks the exact edges of the transfers around each reset and that the
+  first transfer after it falls at edge n1+3 (at the edge after n1 with ``test_mode`` high). On
+  release 1.2 with ECO 1 it fails at the first reset, where both readies are still high at edge
+  n0+2.
+
+Five wrong mends of ECO 2 (one ready left ungated, either one, the readies gated by the pin, by the
+first synchronizer stage, or by the synchronizer without the test-mode bypass) are planted faults
+of ``lutx_top-eco2``, and each fails ``reset_entry``. With ECO 2 the mutants of the top's RTL are
+numbered anew: 28 of 30 are caught over all modules and 17 of 20 in the control logic. The
+survivors 2, 26, 97, 101 and 109 are release 1.2's 2, 24, 97, 101 and 110 under their new numbers.
+
 Figures
 -------
 
