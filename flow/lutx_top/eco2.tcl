@@ -127,7 +127,7 @@ proc move_pin {iterm net} {
 set reset_mux [reset_gate u_reset]
 set reset_high [[$reset_mux findITerm Y] getNet]
 lassign [pin_xy [$reset_mux findITerm Y]] mux_x mux_y
-set reset_inverter [add_cell INVx6_ASAP7_75t_L eco2_reset_n $mux_x $mux_y]
+set reset_inverter [add_cell INVx6_ASAP7_75t_L eco2_reset_inverter $mux_x $mux_y]
 [$reset_inverter findITerm A] connect $reset_high
 lappend touched $reset_high
 set reset_low [add_net eco2_reset_n]
@@ -216,7 +216,7 @@ if {![llength $test_nets] || ![llength $pin_nets]} {
     error "eco2: test_mode or rst_n has no buffered net"
 }
 
-set functional [add_cell NOR2x2_ASAP7_75t_L eco2_sq_reset_n $stage_x $stage_y]
+set functional [add_cell NOR2x2_ASAP7_75t_L eco2_sq_reset_nor $stage_x $stage_y]
 [$functional findITerm A] connect [nearest_net $test_nets $stage_x $stage_y]
 [$functional findITerm B] connect $stage_low
 lappend touched $stage_low [nearest_net $test_nets $stage_x $stage_y]
@@ -230,7 +230,7 @@ lassign [pin_xy [$gate findITerm B]] far_x far_y
 foreach step {1 2 3 4} share {0.0 0.3 0.6 0.9} {
     set x [expr {$stage_x + ($far_x - $stage_x) * $share}]
     set y [expr {$stage_y + ($far_y - $stage_y) * $share}]
-    set repeater [add_cell INVx8_ASAP7_75t_L eco2_sq_reset_n$step $x $y]
+    set repeater [add_cell INVx8_ASAP7_75t_L eco2_sq_reset_repeater$step $x $y]
     [$repeater findITerm A] connect $source
     set source [add_net eco2_sq_reset_n$step]
     [$repeater findITerm Y] connect $source
@@ -242,7 +242,7 @@ route_nets_on_layers [get_nets $reset_nets] M6-M7
 set pin_net [nearest_net $pin_nets $far_x $far_y]
 lassign [pin_xy [$pin_net getFirstOutput]] pin_x pin_y
 set test_net [nearest_net $test_nets $pin_x $pin_y]
-set test_part [add_cell AND2x2_ASAP7_75t_L eco2_sq_test_reset_n $pin_x $pin_y]
+set test_part [add_cell AND2x2_ASAP7_75t_L eco2_sq_test_reset_and $pin_x $pin_y]
 [$test_part findITerm A] connect $test_net
 [$test_part findITerm B] connect $pin_net
 lappend touched $test_net $pin_net
@@ -296,7 +296,7 @@ if {[[[$shared findITerm A] getNet] getFirstOutput] eq "NULL"} {
     error "eco2: [$shared getName] has an undriven input"
 }
 lassign [pin_xy [$ring_mux findITerm Y]] ring_x ring_y
-set ring_inverter [add_cell INVx8_ASAP7_75t_L eco2_ring_reset_n $ring_x $ring_y]
+set ring_inverter [add_cell INVx8_ASAP7_75t_L eco2_ring_reset_inverter $ring_x $ring_y]
 [$ring_inverter findITerm A] connect $ring_high
 lappend touched $ring_high
 set ring_trunk [add_net eco2_ring_reset_n]
