@@ -140,14 +140,14 @@ def glob(name):
     return re.compile("".join(".*" if char == "*" else re.escape(char) for char in name) + "$")
 
 
-# a configuration's own entries first, then those of the files that it includes
+# the entries of the files that a configuration includes, in order, then its own, as sign-off reads them
 def port_entries(path):
     data = tomllib.loads(Path(path).read_text())
-    entries = list(data.get("timing", {}).get("port", []))
+    entries = []
     included = data.get("include", [])
     for name in [included] if isinstance(included, str) else included:
         entries += port_entries(name)
-    return entries
+    return entries + list(data.get("timing", {}).get("port", []))
 
 
 def read_budgets(path):

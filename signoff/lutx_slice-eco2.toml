@@ -23,6 +23,15 @@ sdc = ["constraints/eco2/lutx_slice.shift.sdc"]
 name = ["ring_rst_n"]
 input_ns = [0.04, 0.38]
 
+# every other port: the neighbouring blocks' drivers and loads. The entry comes after the ring
+# reset's, because sign-off joins a named entry that follows a catch-all into it.
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 # the slice at its own pins, where rs_valid is judged, because the top does not read it
 [[extra_bench]]
 top = "lutx_slice_tb"

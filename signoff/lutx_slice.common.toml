@@ -60,13 +60,6 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
-[[timing.port]]
-name = ["*"]
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
 # clock-domain crossings of the control ring
 [[crossing]]
 scheme = "synchroniser"
