@@ -61,9 +61,13 @@ top, 8f24810                  route         +35.5       0        +7.5 FF   0    
 `eco2-1`_, stage, 43bedbc     ECO route     +10.1 ext.  0        +13.2 FF  0          0       95,625
 `release-4`_, slice-eco2      sign-off      +4.1 ext.   0        +10.5 FF  0          0       13,058
 `release-4`_, top-eco2        sign-off      +24.2 ext.  0        +13.0 FF  0          0       95,625
+`release-5`_, slice          sign-off      +10.5 ext.  0        +10.5 FF  0          0       13,058
+`release-5`_, slice-eco2     sign-off      +4.1 ext.   0        +10.5 FF  0          0       13,058
+`release-5`_, top            sign-off      +24.2 ext.  0        +13.0 FF  0          0       95,625
+`release-5`_, top-eco2       sign-off      +24.2 ext.  0        +13.0 FF  0          0       95,625
 ============================= ============= =========== ======== ========= ========== ======= ==========
 
-The ``top-layers-1`` rows are trial global routes of the release 1.1 placement with six routing settings (their cut shares are in the record), four fresh placements with the T2 registers held over their slices' pins (setup by ideal clocks, overflow as the crowded gcells of the trial route with the new settings), and the top of commit fabb054 routed on the release placement, timed by the flow at SS on extracted wires after the repair stage; its area is the layout tool's design area, which reads 95,630 um2 for the top of release 1.1. The ``release-3`` rows are the whole sign-off runs of release 1.2, on sign-off's extraction. The ``eco1-1`` rows are the ECO stage on the routed slice, timed by the stage's extraction, and the whole sign-off of ``lutx_slice-eco1`` on it in the session's working build. The ``release-4`` rows are the whole sign-off runs of release 1.3, on sign-off's extraction (the top's run failed four checks that read the slice's report, see the record). The ``eco2-1`` row is the ECO stage on the routed top, timed by the stage's extraction with the slices of ECO 1; its area is that of release 1.2 plus the 10 new cells.
+The ``top-layers-1`` rows are trial global routes of the release 1.1 placement with six routing settings (their cut shares are in the record), four fresh placements with the T2 registers held over their slices' pins (setup by ideal clocks, overflow as the crowded gcells of the trial route with the new settings), and the top of commit fabb054 routed on the release placement, timed by the flow at SS on extracted wires after the repair stage; its area is the layout tool's design area, which reads 95,630 um2 for the top of release 1.1. The ``release-3`` rows are the whole sign-off runs of release 1.2, on sign-off's extraction. The ``eco1-1`` rows are the ECO stage on the routed slice, timed by the stage's extraction, and the whole sign-off of ``lutx_slice-eco1`` on it in the session's working build. The ``release-4`` rows are the whole sign-off runs of release 1.3, on sign-off's extraction (the top's run failed four checks that read the slice's report, see the record). The ``release-5`` rows are the single release run of release 1.3 from a clean checkout of 8e89f67, all four configurations with SIGNOFF PASS, on sign-off's extraction. The ``eco2-1`` row is the ECO stage on the routed top, timed by the stage's extraction with the slices of ECO 1; its area is that of release 1.2 plus the 10 new cells.
 
 The ``top-scan-2`` rows are the top of commit d3b3ec8 as committed, the top stitched in the scan order of the RTL on the RTL of d3b3ec8, and the same stitching at commit 2143246 on the restructured RTL, each timed by the flow at SS on extracted wires after the repair stage.
 
@@ -95,3 +99,4 @@ The slice rows from e4229c3 come from that commit's flow run from a clean checko
 .. _eco1-1: eco1-1.rst
 .. _eco2-1: eco2-1.rst
 .. _release-4: release-4.rst
+.. _release-5: release-5.rst

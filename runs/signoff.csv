@@ -71,6 +71,7 @@ lutx_top-eco2,exceptions,13
 lutx_top-eco2,hold_slack_ns,0.012984
 lutx_top-eco2,max_delays_ns,10.74
 lutx_top-eco2,period_ns,0.74
+lutx_top-eco2,power_mw,247.528
 lutx_top-eco2,result_bits_per_lane_cycle,128
 lutx_top-eco2,setup_slack_ns,0.024182
 lutx_top-eco2,synth_cells,23759
